@@ -187,9 +187,17 @@ east channel   1,096 um2                          42.7%
 north strip    8,754 um2                          49.1%
 =============  ================================  ==========
 
-The utilization script reports each region (``make check-utilization``). The strip's foot above
-the east channel, where the bank select, the crossbar and the channel's nets meet, is the slice's
-routing hot spot (runs/slice-place-3).
+The utilization script reports each region (``make check-utilization``).
+
+The placer sees the banks only as fixed cells and not as routing blockages. Left free, it drew the
+crossbar, part of the bank select and a few of channel 0's cells into the east channel, halfway
+between the two channels, and every net from the west channel to them crossed columns 1 and 2 at
+bank height, where M2 and M4 are blocked. Global routing then overflowed in 1,629 gcells, all of
+them in the bank band (runs/slice-route-1). So global placement runs with a fence over the east
+channel that holds channel 1 and the wrappers of banks 4 to 7 and keeps every other cell out. It
+fills about a third of the channel's free area. The fence is removed before legalization, so that
+the repair buffers can still go anywhere, and a trial route of that placement has no overflow
+(runs/slice-place-4).
 
 Clocking
 --------
@@ -230,6 +238,13 @@ registers below each chain are within half a buffer of the mean of the registers
 The slice then takes 408.8 ps on average, which leaves the H-tree 186 ps within the 595 ps limit.
 The trunk and H-tree take 334.6 ps, so the insertion delay comes to 743.5 ps and misses the limit by
 148 ps until the slice tree is shortened (runs/top-cts-2, placement parasitics).
+
+One group of registers is clocked late on purpose. The decoder's rank-order stage (``prefix_count``
+to ``window_position``, 22 logic levels) missed setup by 51 ps after the tree, mostly because its
+launch registers sat up to 75 ps later on the tree than its capture registers, while the window
+registers launch into the compactor with 122 ps to spare. ``slice_useful_skew.tcl`` therefore puts a
+buffer stage between each leaf and the 896 window registers until they are clocked about 50 ps later
+(57 ps after two stages), and 15 endpoints are left for setup repair (runs/slice-cts-3).
 
 The gate delays are from the kit's RVT Liberty at SS (``ICGx4_ASAP7_75t_R``, clock to gated clock,
 about 68 ps into 22 fF). The two gate levels that the idle limit needs take about 130 ps, a fifth of

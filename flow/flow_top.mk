@@ -82,11 +82,14 @@ $(TOP_STAMPS)/slice-views.done: $(TOP_STAMPS)/slice-views.key
 	    $(TOP_SLICE_ORFS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	echo "$(TOP_SLICE_VIEW_KIND): abstract from $(TOP_SLICE_LEF_DB), models from $(TOP_SLICE_LIB_DB)" > $(TOP_SLICE_VIEWS)/source.txt
+	grep -E '^ *(pin|bus) *\(' $(TOP_SLICE_VIEWS)/sgu_slice_ss.lib > $(TOP_SLICE_VIEWS)/ports.txt
 	touch $@
 
+# Synthesis and the floorplan read the slice's ports and outline only. Its timing first matters at the clock
+# tree, where the top's branch is balanced to the slice's latency and timing is repaired, so new timing
+# models of an unchanged slice outline restart the top there.
 $(TOP_STAMPS)/top-synth.key: FORCE | $(TOP_STAMPS)/slice-views.done
-	$(call top_key,$(TOP_SYNTH_INPUTS) $(TOP_SLICE_VIEWS)/sgu_slice.lef $(TOP_SLICE_VIEWS)/sgu_slice_ss.lib \
-	  $(TOP_SLICE_VIEWS)/sgu_slice_ff.lib,,Floorplan,$(TOP_RESULTS)/1_synth.odb)
+	$(call top_key,$(TOP_SYNTH_INPUTS) $(TOP_SLICE_VIEWS)/sgu_slice.lef $(TOP_SLICE_VIEWS)/ports.txt,,Floorplan,$(TOP_RESULTS)/1_synth.odb)
 
 $(TOP_STAMPS)/top-synth.done: $(TOP_STAMPS)/top-synth.key
 	$(TOP_ORFS) clean_synth
@@ -112,7 +115,8 @@ top-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=top_report
 
 # Clock tree, routing and finishing
-TOP_CTS_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_cts.tcl top_post_cts.tcl) $(CURDIR)/constraints/sgu_top.sdc
+TOP_CTS_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_cts.tcl top_post_cts.tcl) $(CURDIR)/constraints/sgu_top.sdc \
+  $(addprefix $(TOP_SLICE_VIEWS)/, sgu_slice_ss.lib sgu_slice_tt.lib sgu_slice_ff.lib)
 TOP_GRT_INPUTS = $(CURDIR)/flow/scripts/top_pre_grt.tcl
 TOP_SLICE_GDS = $(TOP_SLICE_RESULTS)/6_final.gds
 

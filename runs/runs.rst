@@ -128,3 +128,23 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - 7,885 hold buffers
      - top-cts-2.rst
+   * - slice-route-1
+     - sgu_slice
+     - global route of slice-cts-2, detailed route refused (no routes after GRT-0116)
+     - 
+     - 
+     - 
+     - 1,629 gcells, all in the bank band
+     - not run
+     - 
+     - slice-route-1.rst
+   * - slice-place-4
+     - sgu_slice
+     - placement with the east channel fence, trial global route
+     - -4.3
+     - -53.3
+     - 
+     - 0 (trial route, 858,054 of demand)
+     - not run
+     - 
+     - slice-place-4.rst

@@ -10,13 +10,19 @@ set_propagated_clock [all_clocks]
 # them constant. The written SDC keeps this flow-only exception for the later stages.
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 source $::env(SLICE_SCRIPTS)/slice_clock_balance.tcl
+source $::env(SLICE_SCRIPTS)/slice_useful_skew.tcl
 estimate_parasitics -placement
 
-# Hold only. Setup repair here took the decoder's window registers from -43 to -18 ps in 40 minutes and
-# then stalled (runs/slice-cts-2), so setup is left to a scripted repair on the routed database.
+# Setup repair stalled here on the rank-order stage (-43 to -18 ps in 40 minutes, runs/slice-cts-2). With
+# that stage skewed, it has only the few remaining endpoints to mend.
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+
 # Hold repair stalls at a TNS of about -20.6 ns after some 1,500 buffers (runs/slice-cts-2), so it is held
 # to 3% of the instances in buffers and the rest goes to the routed database's repair. Reaching that
 # limit ends the command with RSZ-0060, after the buffers are in, so the stage goes on.
+# The platform bars every *xp* cell, the HB delay cells among them. Each fill and ring input needs about
+# 100 ps of hold delay at FF, which plain buffers build ten at a time, so hold repair may use the HB cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
   utl::warn FLW 962 "hold repair stopped: $message"
 }

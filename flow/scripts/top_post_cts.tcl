@@ -93,6 +93,10 @@ estimate_parasitics -placement
 
 # Timing repair at both corners
 repair_timing_helper -setup
+
+# The platform bars every *xp* cell, the HB delay cells among them, and plain buffers took 7,885 cells
+# for the top's hold (runs/top-cts-2), so hold repair may use the HB cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

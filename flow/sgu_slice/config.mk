@@ -61,7 +61,9 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/slice_east_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(SLICE_SCRIPTS)/slice_fence_release.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_SCRIPTS)/slice_place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
@@ -78,6 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_PATH = $(SLICE_ROOT)/constraints/sgu_slice.sdc
 export SLICE_SCRIPTS
 export POST_CTS_TCL = $(SLICE_SCRIPTS)/slice_post_cts.tcl
+# The window registers of the decoder's rank-order stage are clocked about this much later (ps), because
+# the stage misses setup by the tree's spread while the next one has 122 ps to spare (runs/slice-cts-3).
+export SLICE_WINDOW_SKEW = 50
 
 # Routing
 export FASTROUTE_TCL = $(SLICE_SCRIPTS)/slice_fastroute.tcl
