@@ -38,7 +38,14 @@ set column_x [list \
   [expr {[snap [expr {$core_left + $bank_width + $west_channel_width}] 0.054] + $bank_width}] \
   [expr {floor(($core_right - $bank_width) / 0.054) * 0.054}]]
 set column_orient {MY R0 MY R0}
-set band_top [expr {$core_bottom + 2 * $bank_height}]
+
+# Macro rows on the M4 track grid
+# The macros' M4 pins sit 12 nm above a multiple of the 48 nm pitch, as do the M4 tracks, so a macro whose
+# origin is a multiple of 48 nm has every pin on a track. From the core edge at 1.08 um every pin was
+# half a pitch off, and the detailed router gave up on one of them (DRT-0255, runs/slice-route-2).
+set m4_pitch 0.048
+set bank_bottom [expr {ceil($core_bottom / $m4_pitch - 1e-6) * $m4_pitch}]
+set band_top [expr {$bank_bottom + 2 * $bank_height}]
 
 # Logic channels between the facing pin edges, and the north strip
 set west_channel [list [expr {[lindex $column_x 0] + $bank_width}] $core_bottom [lindex $column_x 1] $band_top]
@@ -47,7 +54,7 @@ set north_strip [list $core_left $band_top $core_right $core_top]
 
 # Index buffer at the foot of the strip, over the middle of the west channel
 set buffer_x [snap [expr {([lindex $west_channel 0] + [lindex $west_channel 2] - $buffer_width) / 2}] 0.054]
-set buffer_y [expr {$band_top + 2.0}]
+set buffer_y [expr {ceil(($band_top + 2.0) / $m4_pitch - 1e-6) * $m4_pitch}]
 set buffer_orient MY
 
 # Clock pin over the middle of the strip, halfway between two M5 strap pairs

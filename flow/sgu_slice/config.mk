@@ -86,10 +86,11 @@ export SLICE_WINDOW_SKEW = 50
 
 # Routing
 export FASTROUTE_TCL = $(SLICE_SCRIPTS)/slice_fastroute.tcl
-# Global routing ends with overflow (1,629 gcells after the tree, runs/slice-cts-2), which stops the stage
-# with GRT-0116 even under -allow_congestion. The stage then writes its database all the same, so the
-# detailed router gets the overflow and the flow reaches a routed database whose faults can be counted.
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
+# The router may end with a few gcells of overflow beside the index buffer, where it kept restarting with
+# fewer non-default clock rules for 45 minutes (runs/slice-route-3), and the overflow stopped falling after
+# 15 iterations. With -allow_congestion it keeps its routes and marks them usable, so the detailed router
+# takes the rest.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair after global routing is skipped for the same reason as setup repair after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
