@@ -209,8 +209,14 @@ M6 east and west to the slices' ``clk`` pins. Each slice has its pin at the same
 so the tree is symmetric about its root. A Tcl script places the buffers at the branch points from
 the slice instances' positions, fixes them, and routes the tree at double width and spacing. The
 top's own registers hang off a separate branch that leaves at the root and is balanced to the
-slices' mean register arrival. ``ring_clk`` gets an ordinary tree whose eight slice pins must also
-lie within 20 ps of each other.
+slices' mean register arrival. ``ring_clk`` has a trunk of the same shape, built by
+``top_ring_trunk.tcl`` from fixed buffers before global placement, because the stock tree builder
+left its eight slice pins 225.5 ps apart. With the trunk they lie within 1.0 ps, and the top's ring
+registers hang off a branch at the trunk's root (runs/top-cts-3).
+
+The output collector is placed in a fence over the east end of the spine during global placement.
+Left free, the placer spread each link's FIFO next to its slice, and link 0's head registers stood
+500 um from the east pins with the 320 ps output budget (-319.5 ps, runs/top-cts-2).
 
 With the pin on the slice's vertical centre line and 125 um slices, the segments are about 279 um of
 trunk, 137 um from the root to each quarter point, up to 30 um north or south (with the pin in the

@@ -47,7 +47,8 @@ TOP_SLICE_VIEW_INPUTS = $(TOP_SLICE_LEF_DB) $(TOP_SLICE_LIB_DB) $(TOP_SLICE_VIEW
 TOP_SYNTH_INPUTS = $(sort $(wildcard $(CURDIR)/rtl/common/*.sv $(CURDIR)/rtl/top/*.sv)) $(CURDIR)/constraints/sgu_top.sdc
 TOP_FLOORPLAN_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, \
   top_die_area.tcl top_floorplan.tcl top_pdn.tcl top_htree.tcl scan_swap.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pins.tcl top_place.tcl top_scan_stitch.tcl top_port_buffers.tcl)
+TOP_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pins.tcl top_place.tcl top_ring_trunk.tcl top_collector_fence.tcl \
+  top_scan_stitch.tcl top_port_buffers.tcl top_fence_release.tcl)
 TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(SLICE_VIEW_SOURCE)
 
 # A stage's key lists the hashes of its inputs, its part of config.mk (from one heading to the next, or from

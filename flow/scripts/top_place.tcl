@@ -21,14 +21,19 @@ foreach net [$block getNets] {
 puts "$hops slice-to-slice nets set dont_touch"
 
 # Channels
-# Soft blockages keep global placement out of the channels between slices, so the top's logic gathers in
-# the spine and the channels stay free for the hops and the clock branches above them.
+# A halo over each channel keeps global placement out of it, so the top's logic gathers in the spine and
+# the channels stay free for the hops and the clock branches above them. The halo lies on the east side
+# of the slice west of the channel. Soft blockages did the same until the collector fence came, but the
+# placer counts every blockage against a fence's own area, which then came out negative (GPL-0302) and
+# placement diverged (GPL-0307). It leaves other cells' halos out of that count. top_fence_release.tcl
+# removes the halos before legalization.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sgu_slice"} {
     lappend slices $inst
   }
 }
+set channels 0
 foreach left $slices {
   set left_box [$left getBBox]
   foreach right $slices {
@@ -39,7 +44,15 @@ foreach left $slices {
     if {[$right_box xMin] - [$left_box xMax] > 20 * $dbu} {
       continue
     }
-    set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
-    $blockage setSoft
+    if {[$left getHalo] ne "NULL"} {
+      utl::error FLW 967 "[$left getName] already has a halo"
+    }
+    odb::dbBox_create $left 0 0 [expr {[$right_box xMin] - [$left_box xMax]}] 0
+    incr channels
   }
 }
+puts "$channels channels under a halo"
+
+# ring_clk trunk and collector fence
+source [file join [file dirname [info script]] top_ring_trunk.tcl]
+source [file join [file dirname [info script]] top_collector_fence.tcl]

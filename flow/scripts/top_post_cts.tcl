@@ -38,51 +38,85 @@ proc mean {arrivals} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Top branch balance
-# The top's registers aim at the slices' mean register arrival, which is the mean arrival at the slice
-# clk pins plus the slice's own mean latency from its pin to its registers. Delay buffers go in one at a
-# time at the root of clk_top, right after clk_top_branch, until the top's mean is within the window.
-set window 10.0
-set delay_cell $::env(TOP_CLOCK_DELAY_CELL)
-set branch [$block findInst clk_top_branch]
-set branch_box [$branch getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set branch_x [expr {([$branch_box xMin] + [$branch_box xMax]) / 2.0 / $dbu}]
-set branch_y [expr {([$branch_box yMin] + [$branch_box yMax]) / 2.0 / $dbu}]
+# Branch balance
+# A top branch's registers aim at the slices' mean register arrival on the same clock, which is the mean
+# arrival at the slice pins plus the slice's own mean latency from its pin to its registers. Delay buffers
+# go in one at a time at the root of the branch, right after its branch buffer, until the top's mean is
+# within the window.
+proc balance_branch {branch_name clock target window delay_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branch [$block findInst $branch_name]
+  set branch_box [$branch getBBox]
+  set branch_x [expr {([$branch_box xMin] + [$branch_box xMax]) / 2.0 / $dbu}]
+  set branch_y [expr {([$branch_box yMin] + [$branch_box yMax]) / 2.0 / $dbu}]
+  set prefix [string map {_branch _delay} $branch_name]
 
-set target [expr {[mean [slow_arrivals u_slice_*/clk clk]] + $::env(TOP_SLICE_CLOCK_LATENCY)}]
-set top_mean [mean_clock_arrival clk slow]
-set top_mean_before $top_mean
-set delay_buffers 0
-while {$target - $top_mean > $window} {
-  if {$delay_buffers >= 40} {
-    error [format "top branch still %.1f ps early after %d delay buffers" [expr {$target - $top_mean}] $delay_buffers]
-  }
-  incr delay_buffers
-  set name clk_top_delay_$delay_buffers
-  set loads {}
-  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $branch} {
-      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set top_mean [mean_clock_arrival $clock slow]
+  set top_mean_before $top_mean
+  set delay_buffers 0
+  while {$target - $top_mean > $window} {
+    if {$delay_buffers >= 40} {
+      error [format "%s still %.1f ps early after %d delay buffers" $branch_name [expr {$target - $top_mean}] $delay_buffers]
     }
+    incr delay_buffers
+    set name ${prefix}_$delay_buffers
+    set loads {}
+    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $branch} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    # insert_buffer appends a number to the names it is given, so the buffer and its net are renamed.
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $branch_x $branch_y] \
+      -buffer_name $name -net_name $name]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst rename $name
+    [[$inst findITerm Y] getNet] rename $name
+    estimate_parasitics -placement
+    set top_mean [mean_clock_arrival $clock slow]
+    puts [format "  %-18s top mean register arrival %6.1f ps" $name $top_mean]
   }
-  # insert_buffer appends a number to the names it is given, so the buffer and its net are renamed.
-  set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $branch_x $branch_y] \
-    -buffer_name $name -net_name $name]
-  set inst [$block findInst [get_full_name $buffer]]
-  $inst rename $name
-  [[$inst findITerm Y] getNet] rename $name
+
+  # The chain's buffers stand on one spot until they are legalized, and spread out they took about 0.6 ps
+  # more each, which put a 19-buffer chain 12 ps late. The chain is therefore legalized and measured again,
+  # and the buffer next to the branch comes out while the mean is still late.
+  detailed_placement
   estimate_parasitics -placement
-  set top_mean [mean_clock_arrival clk slow]
-  puts [format "  %-18s top mean register arrival %6.1f ps" $name $top_mean]
+  set top_mean [mean_clock_arrival $clock slow]
+  puts [format "  %-18s top mean register arrival %6.1f ps" legalized $top_mean]
+  while {$top_mean - $target > $window && $delay_buffers > 0} {
+    set last [$block findInst ${prefix}_$delay_buffers]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $last} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set top_mean [mean_clock_arrival $clock slow]
+    puts [format "  %-18s top mean register arrival %6.1f ps" "${prefix}_$delay_buffers out" $top_mean]
+    incr delay_buffers -1
+  }
+
+  # Repair leaves the chain alone. It is marked only now, since a dont_touch buffer takes no new one before it.
+  for {set index 1} {$index <= $delay_buffers} {incr index} {
+    [$block findInst ${prefix}_$index] setDoNotTouch 1
+  }
+  puts [format "%s: target %.1f ps, top mean %.1f ps before and %.1f ps after %d delay buffers" \
+    $branch_name $target $top_mean_before $top_mean $delay_buffers]
+  return $delay_buffers
 }
-# Repair leaves the chain alone. It is marked only now, since a dont_touch buffer takes no new one before it.
-for {set index 1} {$index <= $delay_buffers} {incr index} {
-  [$block findInst clk_top_delay_$index] setDoNotTouch 1
-}
-puts [format "Top branch: target %.1f ps (slice clk pins %.1f + %.1f), top mean %.1f ps before and %.1f ps after %d delay buffers" \
-  $target [expr {$target - $::env(TOP_SLICE_CLOCK_LATENCY)}] $::env(TOP_SLICE_CLOCK_LATENCY) \
-  $top_mean_before $top_mean $delay_buffers]
+
+set window 10.0
+set target [expr {[mean [slow_arrivals u_slice_*/clk clk]] + $::env(TOP_SLICE_CLOCK_LATENCY)}]
+set delay_buffers [balance_branch clk_top_branch clk $target $window $::env(TOP_CLOCK_DELAY_CELL)]
+set ring_target [expr {[mean [slow_arrivals u_slice_*/ring_clk ring_clk]] + $::env(TOP_SLICE_RING_LATENCY)}]
+set ring_delay_buffers [balance_branch ring_top_branch ring_clk $ring_target $window $::env(TOP_CLOCK_DELAY_CELL)]
 
 # Constraints against the built tree
 # The port budgets count from the mean register arrival, which only now exists.
@@ -128,6 +162,8 @@ set slice_clk [slow_arrivals u_slice_*/clk clk]
 set slice_ring [slow_arrivals u_slice_*/ring_clk ring_clk]
 set top_mean [mean_clock_arrival clk slow]
 set target [expr {[mean $slice_clk] + $::env(TOP_SLICE_CLOCK_LATENCY)}]
+set ring_mean [mean_clock_arrival ring_clk slow]
+set ring_target [expr {[mean $slice_ring] + $::env(TOP_SLICE_RING_LATENCY)}]
 set handle [open $report_dir/4_cts_clock_pins.rpt w]
 puts $handle "Clock arrivals at the slow corner (ps, midway between early and late)\n"
 puts $handle [format "%-22s %8s %8s" pin clk ring_clk]
@@ -142,7 +178,12 @@ puts $handle [format "top register target               %6.1f" $target]
 puts $handle [format "top mean register arrival         %6.1f" $top_mean]
 puts $handle [format "top mean, off its target          %6.1f   (window %.1f)" [expr {$top_mean - $target}] $window]
 puts $handle [format "top delay buffers at clk_top      %6d" $delay_buffers]
-puts $handle [format "ring_clk mean register arrival    %6.1f" [mean_clock_arrival ring_clk slow]]
+puts $handle ""
+puts $handle [format "ring latency, pin to registers    %6.1f" $::env(TOP_SLICE_RING_LATENCY)]
+puts $handle [format "top ring register target          %6.1f" $ring_target]
+puts $handle [format "ring_clk mean register arrival    %6.1f" $ring_mean]
+puts $handle [format "top ring mean, off its target     %6.1f   (window %.1f)" [expr {$ring_mean - $ring_target}] $window]
+puts $handle [format "top delay buffers at ring_top     %6d" $ring_delay_buffers]
 close $handle
 puts [read [set handle [open $report_dir/4_cts_clock_pins.rpt]]]
 close $handle

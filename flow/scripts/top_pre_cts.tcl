@@ -26,22 +26,25 @@ proc clock_nets_below {net} {
 }
 
 # Nets to build
-# The H-tree is placed and fixed by the floorplan, so the builder gets only the nets below it: the top's
-# branch clk_top, the ring clock, and every gated net under either. Left out of the list, a gated net
-# would get no tree at all.
+# The H-tree and the ring_clk trunk are placed and fixed before the tree step, so the builder gets only the
+# nets below them: the top's branches clk_top and ring_top, and every gated net under either. Left out of
+# the list, a gated net would get no tree at all.
 set top_net [$block findNet clk_top]
 if {$top_net eq "NULL"} {
   error "clk_top is missing: the floorplan's H-tree script must run first"
 }
-set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_net [$block findNet ring_top]
+if {$ring_net eq "NULL"} {
+  error "ring_top is missing: the placement's ring trunk script must run first"
+}
 set top_nets [clock_nets_below $top_net]
 set ring_nets [clock_nets_below $ring_net]
 foreach net [concat $top_nets $ring_nets] {
-  if {[string match clk_htree_* $net]} {
-    error "clock net $net of the H-tree was reached from below it"
+  if {[string match clk_htree_* $net] || [string match ring_trunk_* $net]} {
+    error "clock net $net of a fixed trunk was reached from below it"
   }
 }
-puts "Clock tree nets: [llength $top_nets] under clk_top, [llength $ring_nets] under [$ring_net getName]"
+puts "Clock tree nets: [llength $top_nets] under clk_top, [llength $ring_nets] under ring_top"
 
 # Builder arguments
 # CTS_ARGS replaces every other CTS_* setting of the flow, so the stock flags are given again here.

@@ -58,6 +58,11 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_fence_release.tcl
+
+# The collector's fence at the east end of the spine is as long as its cells need at this fill
+# (top_collector_fence.tcl). It must stay below PLACE_DENSITY, which the placer also holds in a fence.
+export TOP_COLLECTOR_FILL = 0.45
 
 export PLACE_DENSITY = 0.55
 # Timing-driven global placement stops in its rebuffering (RSZ-2008, wire step options empty, on a port
@@ -66,8 +71,9 @@ export GPL_TIMING_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The H-tree from the floorplan stays as built. The tree builder gets only the nets below it (top_pre_cts.tcl),
-# and timing repair waits for POST_CTS_TCL, where the port budgets are read again against the built tree.
+# The H-tree from the floorplan and the ring_clk trunk from placement stay as built. The tree builder gets only
+# the nets below them (top_pre_cts.tcl), and timing repair waits for POST_CTS_TCL, where the port budgets are
+# read again against the built tree.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -76,18 +82,31 @@ export TOP_SDC_PATH = $(TOP_ROOT)/constraints/sgu_top.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # The top's registers are balanced to the slices' mean register arrival, which lies this many ps behind
-# the slice clk pin at SS: 408.8 ps after the slice's clock tree and its trim (runs/slice-cts-2).
-export TOP_SLICE_CLOCK_LATENCY = 409
+# the slice clk pin at SS: 390.2 ps after the slice's tree and its trim, and 12.2 ps more for the 896
+# window registers that the useful skew delays by 57.7 ps (runs/slice-route-3, placement parasitics).
+export TOP_SLICE_CLOCK_LATENCY = 402
 
-# Delay buffers at the root of clk_top bring the top's mean to within 10 ps of that target. Each BUFx2 LVT
-# in the chain adds about 17 ps at SS, less than the 20 ps width of that window, so the last step cannot
-# jump across it. The first one added drives the tree below and adds about 40 ps.
+# The top's ring_clk registers are balanced likewise to the slices' mean ring register arrival, 204.7 ps
+# behind the slice ring_clk pin at SS (runs/slice-route-3).
+export TOP_SLICE_RING_LATENCY = 205
+
+# Delay buffers at the root of clk_top and of ring_top bring each top mean to within 10 ps of its target.
+# Each BUFx2 LVT in the chain adds about 17 ps at SS, less than the 20 ps width of that window, so the last
+# step cannot jump across it. The first one added drives the tree below and adds about 40 ps.
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_pre_grt.tcl
+# The spine's congestion took 25 minutes of extra iterations to clear (runs/top-route-1), and with the
+# collector's fence 30 iterations ran for over two hours and left 15 gcells. Ten iterations are allowed, and
+# with -allow_congestion the remainder goes to the detailed router instead of stopping the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair after global routing ran for over 20 minutes on the act_data paths of the collector before its
+# fence (runs/top-route-1), so the top goes from the repair after its tree straight to the router.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
 # The GDS takes the routed slice from its own flow. The flow's drop analysis is left out, because the
