@@ -228,9 +228,9 @@ Insertion delay
 =============================================  ======  ===========  ===============================
 at SS                                          budget  measured     made of
 =============================================  ======  ===========  ===============================
-west pin to slice ``clk`` pin                  330     334.6        trunk and H-tree, runs/top-cts-2
-slice ``clk`` pin to register, mean            240     408.8        root gate, group gates, tree
-slice registers, earliest to latest                    375 to 453   runs/slice-cts-2
+west pin to slice ``clk`` pin                  330     335.7        trunk and H-tree, runs/top-cts-3
+slice ``clk`` pin to register, mean            240     402          root gate, group gates, tree
+slice registers, earliest to latest                    354 to 432   runs/slice-route-3, before skew
 margin                                         25
 insertion delay limit                          595                  the specification's limit
 skew over the registers of both levels         100                  the specification's limit
@@ -241,9 +241,10 @@ levels. The slice's tree has five to six levels below the root gate for its 4,25
 and the tree builder balances the gated groups against the ungated port registers with delay buffers.
 It overshot by up to 100 ps, so ``slice_clock_balance.tcl`` trims the delay chains until the
 registers below each chain are within half a buffer of the mean of the registers that no chain feeds.
-The slice then takes 408.8 ps on average, which leaves the H-tree 186 ps within the 595 ps limit.
-The trunk and H-tree take 334.6 ps, so the insertion delay comes to 743.5 ps and misses the limit by
-148 ps until the slice tree is shortened (runs/top-cts-2, placement parasitics).
+The slice's root gate is sized up to ``ICGx4_ASAP7_75t_L`` before the tree, which took the mean from
+412.3 to 390.2 ps, and the useful skew below adds about 12 ps to it, so the slice takes about 402 ps.
+The trunk and H-tree take 335.7 ps, so the insertion delay comes to 737.7 ps and misses the limit by
+143 ps until the slice tree is shortened (runs/slice-route-3, runs/top-cts-3, placement parasitics).
 
 One group of registers is clocked late on purpose. The decoder's rank-order stage (``prefix_count``
 to ``window_position``, 22 logic levels) missed setup by 51 ps after the tree, mostly because its

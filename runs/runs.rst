@@ -148,3 +148,53 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - 
      - slice-place-4.rst
+   * - slice-cts-3
+     - sgu_slice
+     - clock tree with HB hold cells, then useful skew in a variant; global route
+     - -51.3, then -22.1 with useful skew
+     - -12,235, then -130
+     - -40.2 at FF, then -33.1
+     - 0
+     - not run
+     - 13,585 um2 with macros
+     - slice-cts-3.rst
+   * - slice-route-2
+     - sgu_slice
+     - detailed routing of the useful-skew variant, stopped by DRT-0255 on off-grid macro pins
+     - 
+     - 
+     - 
+     - 0
+     - 15,290 in the first pass at 70%
+     - 
+     - slice-route-2.rst
+   * - slice-route-3
+     - sgu_slice
+     - rebuilt from the floorplan with macros on the track grid, clock tree, global routing
+     - -16.4 after the tree
+     - -133
+     - -2.3 at FF, TNS -3.1
+     - see record
+     - not reached
+     - 7,658 um2 of cells, 50.9%
+     - slice-route-3.rst
+   * - top-route-1
+     - sgu_top
+     - global route, then half of the first detailed pass (stopped)
+     - -1,151.6 with global-route parasitics
+     - -68,572
+     - -62.7 at FF
+     - 0 after extra iterations
+     - 10,613 at 50% of the first pass
+     - 5,152 hold buffers
+     - top-route-1.rst
+   * - top-cts-3
+     - sgu_top
+     - placement and clock tree with the ring trunk and the collector fence
+     - -202.1 (-205.6 on the slice views of slice-route-3)
+     - -67,800 (-62,256)
+     - +7.4 at FF (+9.6)
+     - 15 gcells after 30 extra iterations
+     - not run
+     - 5,411 hold buffers (5,191)
+     - top-cts-3.rst

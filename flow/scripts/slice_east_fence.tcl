@@ -3,7 +3,9 @@
 # channel 0's cells into the east channel, halfway between the two channels. Their nets then crossed
 # columns 1 and 2 at bank height, where M2 and M4 are blocked, and global routing overflowed there
 # (runs/slice-route-1). The fence holds channel 1 and the wrappers of banks 4 to 7 in the channel and keeps
-# every other cell out of it. slice_fence_release.tcl removes it before legalization, because the repair
+# every other cell out of it. Channel 1 alone fills a third of the channel, so the counter snapshot, which
+# connects only the counters and the ring node at the strip's east end, joins it to bring the channel near
+# the slice's 48%. slice_fence_release.tcl removes the fence before legalization, because the repair
 # buffers join no group and the legalizer would keep them outside.
 source [file join [file dirname [info script]] slice_geometry.tcl]
 
@@ -19,12 +21,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^g_channel\[1\]\.} $name] || [regexp {^g_bank\[[4-7]\]\.} $name]} {
+  if {[regexp {^g_channel\[1\]\.} $name] || [regexp {^g_bank\[[4-7]\]\.} $name] || [regexp {^u_snapshot/} $name]} {
     $group addInst $inst
     incr members
   }
 }
 if {$members < 1000} {
-  utl::error FLW 942 "east channel fence: only $members cells of channel 1 and banks 4 to 7 found"
+  utl::error FLW 942 "east channel fence: only $members cells of channel 1, banks 4 to 7 and the snapshot found"
 }
 utl::info FLW 943 "east channel fence: $members cells"

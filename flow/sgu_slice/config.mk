@@ -86,6 +86,7 @@ export SLICE_WINDOW_SKEW = 50
 
 # Routing
 export FASTROUTE_TCL = $(SLICE_SCRIPTS)/slice_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_pre_grt.tcl
 # The router may end with a few gcells of overflow beside the index buffer, where it kept restarting with
 # fewer non-default clock rules for 45 minutes (runs/slice-route-3), and the overflow stopped falling after
 # 15 iterations. With -allow_congestion it keeps its routes and marks them usable, so the detailed router

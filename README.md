@@ -15,16 +15,16 @@ ring and the clock H-tree.
 (grey), the spine with the index distributor and beat registers (blue), the output collector
 (red), the fill sequencer (green) and the ring controller (violet).*
 
-This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The slice has
-its clock tree and a global route with overflow, and the top has its H-tree and clock tree on views
-of that slice. Detailed routing, GDS, the views of a routed slice, the top's routing and the whole
-sign-off run are open.
+This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). Both levels have
+their clock trees, the slice's global route is clean up to a few gcells beside the index buffer, and
+both levels were in global or detailed routing when these figures were written. Detailed routing to
+the end, GDS, the views of a routed slice and the whole sign-off run are open.
 
 ## Targets and measured results
 
 Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come from the runs named,
-made on commits `9d66f6a` to `dd4991d`, whose RTL is the frozen RTL; the flow settings changed between
-them only where a run record says so. `signoff` runs below used `--only`, so they are no sign-off.
+made on commits `025352e` to `f39a74c` (and the flow changes after `f39a74c` that the run records
+name), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -36,21 +36,21 @@ them only where a run record says so. `signoff` runs below used `--only`, so the
 | random 25% bitmaps, unit | reported | 62.74 a cycle | top bench `random_bitmaps` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 606/606, 261/261) | `--only lock,design,bench,mutants,coverage` at each level |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 29/30 and 17/20 | same |
-| slice setup, SS | WNS no worse than -44 ps | -3.1 ps, TNS -30.6 ps placed; -69.6 ps, TNS -9.9 ns after the tree without setup repair | runs/slice-place-3, runs/slice-cts-2 |
-| slice hold, FF | met | -111.1 ps, TNS -20.4 ns after hold repair stopped at 3% buffers | runs/slice-cts-2 |
-| slice clock tree | 240 ps budget inside the slice | mean 408.8 ps, registers 375.4 to 453.3 ps at SS | runs/slice-cts-2 |
-| slice global route | no overflow | 1,629 gcells of overflow after the tree | runs/slice-cts-2 |
-| slice cells | about 27,000 (estimate) | 58,127 at synthesis, 60,786 placed (tap cells left out) | runs/slice-place-3 |
-| slice utilization | 48% | 47.8% placed (`make check-utilization`) | runs/slice-place-3 |
+| slice setup, SS | met | -2.9 ps placed; -16.4 ps, TNS -133 ps after the tree, useful skew and repair | runs/slice-route-3 |
+| slice hold, FF | met | -2.3 ps, TNS -3.1 ps after the tree | runs/slice-route-3 |
+| slice clock tree | 240 ps budget inside the slice | mean 390.2 ps before the useful skew, registers 354.1 to 431.8 ps at SS | runs/slice-route-3 |
+| slice global route | no overflow | none on the tree of runs/slice-cts-3; beside the index buffer a remainder after the tree of runs/slice-route-3 | runs/slice-cts-3, runs/slice-route-3 |
+| slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
+| slice utilization | 48% | 45.3% placed (CI floorplan check), 50.9% after the tree and hold repair (`make check-utilization`) | runs/slice-route-3 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
 | SLVT share | at most 32% of cells | slice 1.2% placed, top 23.8% in global placement | runs/slice-place-3, `make check-slvt` |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
 | scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain on placed netlists | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
-| H-tree, slice `clk` pins | within 20 ps | 1.1 ps (334.6 ps from the west pin, placement parasitics) | runs/top-cts-2 |
-| `ring_clk` slice pins | within 20 ps | 225.5 ps | runs/top-cts-2 |
-| insertion delay | at most 595 ps | 743.5 ps to the mean register (H-tree 334.6, slice 409) | runs/top-cts-2 |
-| top setup and hold after its tree | WNS no worse than -44 ps, hold met | setup -319.5 ps (collector link 0 to `act_data`), hold -62.7 ps at FF | runs/top-cts-2 |
+| H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
+| `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
+| insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
+| top setup and hold after its tree | met | setup -205.6 ps, TNS -62.3 ns (`rst_n` to the collector, `idx_tdest` to `fill_tready`); hold met at SS and FF (+9.6 ps) | runs/top-cts-3 |
 | flat timing, IR drop, hold buffers, DRC, LVS | see doc/plan.rst | not run on routed databases | |
 
 ## What is closed and what is open
@@ -63,7 +63,11 @@ Closed:
   bank select pipeline and of the register ring (`make model`).
 - Full-size RTL of both levels, frozen. Both benches pass every run with 100% coverage, and
   mutants pass at both levels.
-- The slice outline from 48% utilization, and the slice through placement and its clock tree.
+- The slice outline from 48% utilization; the slice through placement (east channel fence),
+  its clock tree with the root gate sized up, the trim of the delay chains and useful skew on the
+  decoder's window registers, with setup and hold repaired to within 17 ps.
+- The top's H-tree and `ring_clk` trunk, each holding its eight slice pins within 1.1 ps, and the
+  collector's fence, which meets the `act_data` budget.
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
   scan (`scripts/check_floorplan.tcl`, in CI), four-state reset simulation, scan shift
   simulation, utilization by region, channels, insertion delay and skew across the levels,
@@ -72,16 +76,19 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice routing: global routing keeps 1,629 gcells of overflow, at the foot of the strip above the
-  east channel and on nets that the router could not bring through the strip (runs/slice-place-3,
-  runs/slice-cts-2). Detailed routing, GDS and the views of a routed slice follow from it.
-- Slice timing after the tree: setup on the decoder's rank-order stage (-69.6 ps unrepaired, -17.7
-  ps after 40 minutes of repair) and hold on the fill inputs, which carry the neighbour hold budget
-  (-111.1 ps).
-- Insertion delay: 743.5 ps against 595 ps. The H-tree meets its 330 ps budget and holds the eight
-  `clk` pins within 1.1 ps, but the slice's tree takes 409 ps against 240 ps (runs/top-cts-2).
-- Top: the `ring_clk` pins spread over 225.5 ps and need a trunk like the H-tree's; setup on the
-  collector's link registers to `act_data` (-319.5 ps); routing and GDS.
+- Slice routing: the first detailed route stopped on macro pins half a track off the grid
+  (runs/slice-route-2). With the macros on the grid, global routing kept restarting beside the index
+  buffer with fewer clock rules, so the rules now come off before it (runs/slice-route-3). The detailed
+  route, GDS and the views of a routed slice follow.
+- Slice timing: -16.4 ps of setup and -2.3 ps of hold after the tree, to be judged again on the
+  routed database.
+- Slice utilization after the tree is 50.9% against 48%: the tree, hold cells and repair added 6.7%
+  of cell area against the 4% the outline allowed.
+- Insertion delay: 737.7 ps against 595 ps. The H-tree takes 335.7 ps against 330 ps, and the slice's
+  tree about 402 ps against 240 ps.
+- Top: setup -205.6 ps at SS, on `rst_n` through the collector's port reset 600 um east of the pin and
+  on `idx_tdest` to `fill_tready`, both with about 156 ps of skew between the top's ungated and gated
+  registers (runs/top-cts-3); routing and GDS.
 - Whole sign-off in both modes at both levels (`make signoff`), flat timing, IR drop, and the own
   checks on routed databases; the remaining mutant survivors, each listed with its reason in
   runs/bench-2.rst.
