@@ -36,7 +36,7 @@ SLICE_PLACE_INPUTS := flow/scripts/slice_east_fence.tcl flow/scripts/slice_fence
   flow/scripts/slice_place_repair.tcl
 SLICE_CTS_INPUTS := flow/scripts/slice_pre_cts.tcl flow/scripts/slice_post_cts.tcl flow/scripts/slice_clock_balance.tcl \
   flow/scripts/slice_useful_skew.tcl constraints/sgu_slice.sdc
-SLICE_GRT_INPUTS := flow/scripts/slice_fastroute.tcl flow/scripts/slice_pre_grt.tcl
+SLICE_GRT_INPUTS := flow/scripts/slice_fastroute.tcl flow/scripts/slice_pre_grt.tcl flow/scripts/grt_incremental.tcl
 
 SLICE_SYNTH_KEY := $(call slice_hash,echo '$(SLICE_SYNTH_DONT_USE) $(SLICE_DONT_USE) $(SLICE_NUM_CORES) $(SLICE_DECODE_WINDOW)'; \
   awk '/^\# Synthesis$$/{exit} 1' $(SLICE_CONFIG); $(call slice_config_part,Synthesis,Floorplan); cat $(SLICE_SYNTH_INPUTS))

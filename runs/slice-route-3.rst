@@ -33,7 +33,25 @@ the non-default rule off one clock net and started again::
 
 Three rounds took 45 minutes with 30 iterations each, and two more with 15. The flow now takes the
 tree's non-default rules off every net before global routing (``slice_pre_grt.tcl``, 79 nets), runs 15
-iterations, and passes ``-allow_congestion``, so that a remainder goes to the detailed router.
+iterations, and passes ``-allow_congestion``, so that a remainder goes to the detailed router. The main
+route then ended in 6 minutes with 327 gcells of overflow, most of it horizontal on M4::
+
+    M2              433842        258081           59.49%             2 /  0 / 37
+    M3              628353        386711           61.54%             0 /  4 / 69
+    M4              495263        167681           33.86%             4 /  0 / 203
+    M5              470684        100322           21.31%             0 /  3 / 18
+    Total          2028142        912795           45.01%             6 /  7 / 327
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Two steps of the stock stage then stopped it. The incremental route that ends power recovery does not
+pass ``-allow_congestion`` (``[ERROR GRT-0116]``, global_route.tcl line 121), so
+``grt_incremental.tcl`` now adds the flag to every call that ends an incremental route. Antenna
+repair after that found no violation but left the routes unusable for the parasitics estimate that
+follows (``[ERROR EST-0005] Run global_route before estimating parasitics``), so antenna repair is left
+to the detailed route (``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty). The route with both changes was
+running at landing, started directly through ORFS on this placement, because the placement scripts had
+changed since (the snapshot in the fence). Not yet known: whether the detailed router clears the 327
+gcells, its DRC count, the routed timing and the GDS.
 
 The CI floorplan check on this placement failed one item::
 

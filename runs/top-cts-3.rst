@@ -46,3 +46,14 @@ A global route of this database ended with 15 gcells of overflow (8 on M4, 7 on 
 the spine between x = 136 and 380 um on the distributor's nets and the ``idx_data`` and ``act_data``
 buses) after 30 extra iterations and 2 h 17 min. Not run: detailed routing. The ring trunk's nets do
 not get the H-tree's double width and spacing.
+
+The same scripts on the slice views of runs/slice-route-3 (``make top-final``, 8 threads) gave pins
+within 1.1 and 1.0 ps, a top mean 3.5 ps after its target of 737.7 ps (402 ps of slice latency),
+setup -205.6 ps with a TNS of -62.3 ns at SS and hold met at both corners (+9.6 ps) with 5,191 hold
+buffers. Its global route, with ten iterations and ``-allow_congestion``, took the non-default rule
+off an H-tree net while it cleared the spine::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_htree_centre_net
+
+That route was stopped to take the flow changes of runs/slice-route-3 (incremental routes and antenna
+repair), and its rerun was in global routing at landing.

@@ -10,3 +10,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 973 "non-default rules taken off $cleared nets"
+
+source [file join [file dirname [info script]] grt_incremental.tcl]

@@ -24,3 +24,5 @@ puts "Rule clk_htree on $htree_nets H-tree nets"
 # and global routing overflowed by 51,079 after five iterations. With M4-M7 it ended without overflow,
 # but the H-tree nets then run partly on M4 and M5.
 set_routing_layers -clock M4-M7
+
+source [file join [file dirname [info script]] grt_incremental.tcl]

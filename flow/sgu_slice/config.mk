@@ -87,6 +87,10 @@ export SLICE_WINDOW_SKEW = 50
 # Routing
 export FASTROUTE_TCL = $(SLICE_SCRIPTS)/slice_fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_pre_grt.tcl
+# Antenna repair after a global route that kept its overflow found nothing and left the routes unusable
+# for the parasitics estimate that follows (EST-0005, runs/slice-route-3). The detailed route repairs
+# antennas.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The router may end with a few gcells of overflow beside the index buffer, where it kept restarting with
 # fewer non-default clock rules for 45 minutes (runs/slice-route-3), and the overflow stopped falling after
 # 15 iterations. With -allow_congestion it keeps its routes and marks them usable, so the detailed router

@@ -16,7 +16,7 @@ ring and the clock H-tree.
 (red), the fill sequencer (green) and the ring controller (violet).*
 
 This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). Both levels have
-their clock trees, the slice's global route is clean up to a few gcells beside the index buffer, and
+their clock trees. The slice's global route keeps 327 gcells of overflow for the detailed router, and
 both levels were in global or detailed routing when these figures were written. Detailed routing to
 the end, GDS, the views of a routed slice and the whole sign-off run are open.
 
@@ -39,7 +39,7 @@ name), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they 
 | slice setup, SS | met | -2.9 ps placed; -16.4 ps, TNS -133 ps after the tree, useful skew and repair | runs/slice-route-3 |
 | slice hold, FF | met | -2.3 ps, TNS -3.1 ps after the tree | runs/slice-route-3 |
 | slice clock tree | 240 ps budget inside the slice | mean 390.2 ps before the useful skew, registers 354.1 to 431.8 ps at SS | runs/slice-route-3 |
-| slice global route | no overflow | none on the tree of runs/slice-cts-3; beside the index buffer a remainder after the tree of runs/slice-route-3 | runs/slice-cts-3, runs/slice-route-3 |
+| slice global route | no overflow | none on the tree of runs/slice-cts-3; 327 gcells kept for the detailed router on the tree of runs/slice-route-3 | runs/slice-cts-3, runs/slice-route-3 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
 | slice utilization | 48% | 45.3% placed (CI floorplan check), 50.9% after the tree and hold repair (`make check-utilization`) | runs/slice-route-3 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
@@ -78,8 +78,9 @@ Open, with the cause where it is known:
 
 - Slice routing: the first detailed route stopped on macro pins half a track off the grid
   (runs/slice-route-2). With the macros on the grid, global routing kept restarting beside the index
-  buffer with fewer clock rules, so the rules now come off before it (runs/slice-route-3). The detailed
-  route, GDS and the views of a routed slice follow.
+  buffer with fewer clock rules, so the rules now come off before it, and it keeps 327 gcells of
+  overflow for the detailed router (runs/slice-route-3). The detailed route, GDS and the views of a
+  routed slice follow.
 - Slice timing: -16.4 ps of setup and -2.3 ps of hold after the tree, to be judged again on the
   routed database.
 - Slice utilization after the tree is 50.9% against 48%: the tree, hold cells and repair added 6.7%
@@ -88,7 +89,8 @@ Open, with the cause where it is known:
   tree about 402 ps against 240 ps.
 - Top: setup -205.6 ps at SS, on `rst_n` through the collector's port reset 600 um east of the pin and
   on `idx_tdest` to `fill_tready`, both with about 156 ps of skew between the top's ungated and gated
-  registers (runs/top-cts-3); routing and GDS.
+  registers (runs/top-cts-3); routing and GDS. In its first global route the router took the
+  H-tree's double width and spacing off one H-tree net to clear the spine (GRT-0273).
 - Whole sign-off in both modes at both levels (`make signoff`), flat timing, IR drop, and the own
   checks on routed databases; the remaining mutant survivors, each listed with its reason in
   runs/bench-2.rst.
