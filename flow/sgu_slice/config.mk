@@ -91,12 +91,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_pre_grt.tcl
 # for the parasitics estimate that follows (EST-0005, runs/slice-route-3). The detailed route repairs
 # antennas.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# The router may end with a few gcells of overflow beside the index buffer, where it kept restarting with
-# fewer non-default clock rules for 45 minutes (runs/slice-route-3), and the overflow stopped falling after
-# 15 iterations. With -allow_congestion it keeps its routes and marks them usable, so the detailed router
+# The router ends with overflow beside the index buffer (327 gcells, runs/slice-route-3), where it had kept
+# restarting with fewer non-default clock rules for 45 minutes, and the overflow stopped falling after 15
+# iterations. With -allow_congestion it keeps its routes and marks them usable, so the detailed router
 # takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair after global routing is skipped for the same reason as setup repair after the tree.
+# Repair after global routing is skipped. Repair after the tree leaves the slice within 17 ps, and its repair
+# rounds would each reroute the nets they touch through the kept overflow.
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
