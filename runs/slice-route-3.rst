@@ -48,8 +48,9 @@ pass ``-allow_congestion`` (``[ERROR GRT-0116]``, global_route.tcl line 121), so
 ``grt_incremental.tcl`` now adds the flag to every call that ends an incremental route. Antenna
 repair after that found no violation but left the routes unusable for the parasitics estimate that
 follows (``[ERROR EST-0005] Run global_route before estimating parasitics``), so antenna repair is left
-to the detailed route (``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty). The route with both changes was
-running at landing, started directly through ORFS on this placement, because the placement scripts had
+to the detailed route (``MAX_REPAIR_ANTENNAS_ITER_GRT`` empty). The stage with both changes
+passed (761 s, the same 327 gcells), and the detailed router took its routes; its pin access printed
+no DRT-0418 for the macros. Detailed routing was running at landing, started directly through ORFS on this placement, because the placement scripts had
 changed since (the snapshot in the fence). Not yet known: whether the detailed router clears the 327
 gcells, its DRC count, the routed timing and the GDS.
 
