@@ -40,7 +40,10 @@ TOP_SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/sgu_slice/config.mk WORK_HOME=$(TOP_SLICE_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_CORES) LOG_DIR=$(TOP_SLICE_VIEWS)/logs OBJECTS_DIR=$(TOP_SLICE_VIEWS)/objects \
   REPORTS_DIR=$(TOP_SLICE_VIEWS)/reports run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_slice_views.tcl
-TOP_SLICE_VIEW_INPUTS = $(TOP_SLICE_LEF_DB) $(TOP_SLICE_LIB_DB) $(TOP_SLICE_VIEW_SPEF) $(TOP_SLICE_VIEW_SDC) $(CURDIR)/flow/sgu_slice/config.mk \
+# The view runs read the slice's platform, macro and library settings, which open its config.mk before the
+# first stage heading; its stage settings reach the views through the slice database only.
+TOP_SLICE_VIEW_CONFIG := $(TOP_STAMPS)/slice-views.config
+TOP_SLICE_VIEW_INPUTS = $(TOP_SLICE_LEF_DB) $(TOP_SLICE_LIB_DB) $(TOP_SLICE_VIEW_SPEF) $(TOP_SLICE_VIEW_SDC) $(TOP_SLICE_VIEW_CONFIG) \
   $(CURDIR)/flow/scripts/top_slice_views.tcl
 
 # Top inputs
@@ -71,6 +74,8 @@ top-floorplan: $(TOP_STAMPS)/top-floorplan.done
 top-place: $(TOP_STAMPS)/top-place.done
 
 $(TOP_STAMPS)/slice-views.key: FORCE | $(TOP_SLICE_PREREQ)
+	@mkdir -p $(TOP_STAMPS)
+	awk '/^# Synthesis$$/ {exit} 1' $(CURDIR)/flow/sgu_slice/config.mk > $(TOP_SLICE_VIEW_CONFIG)
 	$(call top_key,$(TOP_SLICE_VIEW_INPUTS),Slice views,Libraries and corners,$(TOP_SLICE_VIEWS)/sgu_slice_ff.lib)
 
 $(TOP_STAMPS)/slice-views.done: $(TOP_STAMPS)/slice-views.key
