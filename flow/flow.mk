@@ -49,7 +49,8 @@ SLICE_CTS_KEY := $(call slice_hash,echo $(SLICE_PLACE_KEY); \
 SLICE_GRT_KEY := $(call slice_hash,echo $(SLICE_CTS_KEY); \
   $(call slice_config_part,Routing,Finishing); cat $(SLICE_GRT_INPUTS))
 SLICE_ROUTE_KEY := $(call slice_hash,echo $(SLICE_GRT_KEY))
-SLICE_FINAL_KEY := $(call slice_hash,echo $(SLICE_ROUTE_KEY); \
+SLICE_ECO_KEY := $(call slice_hash,echo $(SLICE_ROUTE_KEY); cat flow/scripts/eco.tcl flow/scripts/grt_incremental.tcl)
+SLICE_FINAL_KEY := $(call slice_hash,echo $(SLICE_ECO_KEY); \
   $(call slice_config_part,Finishing,End))
 
 # Runs ORFS steps $(3) with dont-use list $(5) unless stamp $(1) holds key $(2) and result $(4) exists.
@@ -66,7 +67,7 @@ define slice_stage
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-check-floorplan slice-check-floorplan-bad slice-ci slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-check-floorplan slice-check-floorplan-bad slice-ci slice-image slice-clean
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_KEY),do-yosys-canonicalize do-yosys do-1_synth,$(SLICE_RESULTS)/1_synth.odb,$(SLICE_SYNTH_DONT_USE))
@@ -86,7 +87,15 @@ slice-grt: slice-cts
 slice-route: slice-grt
 	$(call slice_stage,route,$(SLICE_ROUTE_KEY),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE_RESULTS)/5_route.odb,$(SLICE_DONT_USE))
 
-slice-final: slice-route
+# Timing ECO on the routed database: reads 5_3_fillcell.odb, the router's own result, and writes 5_route.odb,
+# which the finishing stage reads, so a rerun starts from the same routed database.
+SLICE_ECO_STEP = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb
+
+slice-eco: slice-route
+	$(call slice_stage,eco,$(SLICE_ECO_KEY),$(SLICE_ECO_STEP),$(SLICE_RESULTS)/5_route.odb,$(SLICE_DONT_USE))
+
+slice-final: slice-eco
 	$(call slice_stage,final,$(SLICE_FINAL_KEY),do-finish do-gds,$(SLICE_RESULTS)/6_final.gds,$(SLICE_DONT_USE))
 
 # Floorplan and scan targets on the placed slice, and once on a known bad floorplan that must fail

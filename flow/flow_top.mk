@@ -126,11 +126,12 @@ TOP_CTS_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_cts.tcl top_post_c
 TOP_GRT_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_grt.tcl grt_incremental.tcl)
 TOP_SLICE_GDS = $(TOP_SLICE_RESULTS)/6_final.gds
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 top-cts: $(TOP_STAMPS)/top-cts.done
 top-grt: $(TOP_STAMPS)/top-grt.done
 top-route: $(TOP_STAMPS)/top-route.done
+top-eco: $(TOP_STAMPS)/top-eco.done
 top-final: $(TOP_STAMPS)/top-final.done
 
 $(TOP_STAMPS)/top-cts.key: FORCE | $(TOP_STAMPS)/top-place.done
@@ -141,23 +142,31 @@ $(TOP_STAMPS)/top-cts.done: $(TOP_STAMPS)/top-cts.key
 	touch $@
 
 $(TOP_STAMPS)/top-grt.key: FORCE | $(TOP_STAMPS)/top-cts.done
-	$(call top_key,$(TOP_GRT_INPUTS) $(TOP_STAMPS)/top-cts.key,Routing,Finishing,$(TOP_RESULTS)/5_1_grt.odb)
+	$(call top_key,$(TOP_GRT_INPUTS) $(TOP_STAMPS)/top-cts.key,Routing,Detailed routing,$(TOP_RESULTS)/5_1_grt.odb)
 
 $(TOP_STAMPS)/top-grt.done: $(TOP_STAMPS)/top-grt.key
 	$(TOP_ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing reads the same part of config.mk as global routing, whose key it includes.
 $(TOP_STAMPS)/top-route.key: FORCE | $(TOP_STAMPS)/top-grt.done
-	$(call top_key,$(TOP_STAMPS)/top-grt.key,Routing,Finishing,$(TOP_RESULTS)/5_route.odb)
+	$(call top_key,$(CURDIR)/flow/scripts/top_pre_drt.tcl $(TOP_STAMPS)/top-grt.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
 
 $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
+$(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
+	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
+
+$(TOP_STAMPS)/top-eco.done: $(TOP_STAMPS)/top-eco.key
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb
+	touch $@
+
 # The GDS merge takes the routed slice, so this stage stops on its key while the slice has no 6_final.gds.
-$(TOP_STAMPS)/top-final.key: FORCE | $(TOP_STAMPS)/top-route.done
-	$(call top_key,$(TOP_SLICE_GDS) $(TOP_STAMPS)/top-route.key,Finishing,,$(TOP_RESULTS)/6_final.gds)
+$(TOP_STAMPS)/top-final.key: FORCE | $(TOP_STAMPS)/top-eco.done
+	$(call top_key,$(TOP_SLICE_GDS) $(TOP_STAMPS)/top-eco.key,Finishing,,$(TOP_RESULTS)/6_final.gds)
 
 $(TOP_STAMPS)/top-final.done: $(TOP_STAMPS)/top-final.key
 	$(TOP_ORFS) do-finish do-gds

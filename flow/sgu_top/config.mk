@@ -106,10 +106,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Repair after global routing ran for over 20 minutes on the act_data paths of the collector before its
 # fence (runs/top-route-1), so the top goes from the repair after its tree straight to the router.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 30
 # As in the slice, antenna repair after a global route that kept overflow leaves the routes unusable for
 # the parasitics estimate (EST-0005); the detailed route repairs antennas.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_pre_drt.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
 # The GDS takes the routed slice from its own flow. The flow's drop analysis is left out, because the

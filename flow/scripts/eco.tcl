@@ -1,0 +1,132 @@
+# Timing ECO on a routed database, run through the flow's `run` target at either level
+#
+# ECO_IN (routed and filled) with ECO_SDC is timed at both corners on parasitics that OpenRCX extracts. If
+# setup or hold misses at either corner, the misses are repaired (setup first, hold with
+# the level's HOLD_SLACK_MARGIN), only new and resized cells are legalized, the nets whose pins they touch
+# lose their wires and are routed again by the incremental global route and the detailed router, and the
+# fill goes back in. The result, or the routed database unchanged when nothing misses, is written to
+# ECO_OUT. As in each level's repair after its tree, hold repair may use the HB delay cells, which the
+# platform's dont-use list bars with every *xp* cell.
+# Reports: $REPORTS_DIR/5_4_eco_before.rpt and 5_4_eco_after.rpt.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) $::env(ECO_SDC)
+source [file join [file dirname [info script]] grt_incremental.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted parasitics, read once for each corner
+define_process_corner -ext_model_index 0 X
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst setup and hold slack over both corners, in ps, written to REPORT with the worst paths
+proc eco_report {report} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set out [open $report w]
+  puts $out [format "setup worst %.1f ps" $setup]
+  puts $out [format "setup total %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $out [format "hold worst %.1f ps" $hold]
+  puts $out [format "hold total %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $out
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
+  puts "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps ($report)"
+  return [list $setup $hold]
+}
+
+eco_extract
+lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: no timing miss on the routed database; written unchanged"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  exit
+}
+
+# Placement before repair: master and origin of every instance, and the status to restore
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
+}
+if {$hold < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+    utl::warn FLW 971 "eco hold repair stopped: $message"
+  }
+}
+
+# Only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+    if {[$inst getLocation] ne [lindex [dict get $before $name] 1]} {
+      lappend changed $inst
+    }
+  }
+}
+check_placement -verbose
+
+# Nets whose pins were added, resized or moved lose their wires and are routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [llength $changed] instances added, resized or moved; $rerouted nets routed again"
+global_route -end_incremental
+
+set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend droute_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$droute_args
+if {![design_is_routed]} {
+  error "eco: nets left unrouted after the detailed route"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract
+eco_report $::env(REPORTS_DIR)/5_4_eco_after.rpt
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
