@@ -2,6 +2,19 @@
 
 set block [ord::get_db_block]
 
+# Clock rules of the tree builder
+# The tree builder gives the upper nets of the top's own trees a double-spacing rule. The global router
+# then ended each round of iterations with overflow in the spine, took the rule off one clock net and
+# started again, four rounds in 50 minutes and still going. Only the H-tree keeps a rule.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![string match clk_htree_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 974 "non-default rules taken off $cleared clock nets"
+
 # H-tree wires
 # Double width and spacing on M6 and M7. Below M6 the rule keeps the stock width.
 create_ndr -name clk_htree -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} -spacing {M6:M7 *2}
