@@ -39,6 +39,30 @@ set column_x [list \
   [expr {floor(($core_right - $bank_width) / 0.054) * 0.054}]]
 set column_orient {MY R0 MY R0}
 
+# Pins on the M3 track grid
+# Each macro pin is a 24 nm square on M4 at the macro's edge, inside the macro's own M4 obstruction, and the
+# router reached it only where an M3 track (x = 9 + 36k nm) crossed it. The east column and the index buffer
+# had none, and both first detailed passes stopped on the same 15 of their nets (DRT-0255,
+# runs/slice-route-4). Such a macro moves by less than a track pitch until its pin centres lie on a track.
+proc pin_center_nm {x width orient} {
+  set x_nm [expr {round($x * 1000)}]
+  set width_nm [expr {round($width * 1000)}]
+  return [expr {$orient eq "R0" ? $x_nm + 12 : $x_nm + $width_nm - 12}]
+}
+
+proc snap_pins_to_m3 {x width orient direction} {
+  set offset [expr {([pin_center_nm $x $width $orient] - 9) % 36}]
+  if {$offset == 0} {
+    return $x
+  }
+  if {$direction eq "west" || ($direction eq "nearest" && $offset <= 18)} {
+    return [expr {(round($x * 1000) - $offset) / 1000.0}]
+  }
+  return [expr {(round($x * 1000) + 36 - $offset) / 1000.0}]
+}
+
+lset column_x 3 [snap_pins_to_m3 [lindex $column_x 3] $bank_width [lindex $column_orient 3] west]
+
 # Macro rows on the M4 track grid
 # The macros' M4 pins sit 12 nm above a multiple of the 48 nm pitch, as do the M4 tracks, so a macro whose
 # origin is a multiple of 48 nm has every pin on a track. From the core edge at 1.08 um every pin was
@@ -56,6 +80,16 @@ set north_strip [list $core_left $band_top $core_right $core_top]
 set buffer_x [snap [expr {([lindex $west_channel 0] + [lindex $west_channel 2] - $buffer_width) / 2}] 0.054]
 set buffer_y [expr {ceil(($band_top + 2.0) / $m4_pitch - 1e-6) * $m4_pitch}]
 set buffer_orient MY
+set buffer_x [snap_pins_to_m3 $buffer_x $buffer_width $buffer_orient nearest]
+
+foreach x [concat $column_x $buffer_x] width [concat [lrepeat 4 $bank_width] $buffer_width] \
+    orient [concat $column_orient $buffer_orient] {
+  set center [pin_center_nm $x $width $orient]
+  set track [expr {$center - ($center - 9) % 36}]
+  if {$center - $track > 12 && $track + 36 - $center > 12} {
+    error "macro at x $x $orient has no M3 track across its pins"
+  }
+}
 
 # Clock pin over the middle of the strip, halfway between two M5 strap pairs
 # The straps start 0.3 um into the core, 5.4 um apart, each a VDD and VSS pair 0.312 um wide.
