@@ -198,3 +198,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - 5,411 hold buffers (5,191)
      - top-cts-3.rst
+   * - slice-route-4
+     - sgu_slice
+     - rebuilt from placement with the snapshot in the fence, first detailed pass stopped by DRT-0255 at pins off the M3 tracks
+     - -6.9 after the tree
+     - -21.0
+     - +1.6 at FF
+     - 420 gcells kept
+     - 15,267 at 70% of the first pass, 15 unroutable nets
+     - 
+     - slice-route-4.rst
