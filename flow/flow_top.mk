@@ -156,12 +156,16 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 	touch $@
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
+# The top's setup misses are port-budget paths across the spine (runs/top-cts-3), which repair on the routed
+# database cannot close, so its ECO repairs hold only.
+TOP_ECO_REPAIR := hold
+$(TOP_STAMPS)/top-eco.key: TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
 
 $(TOP_STAMPS)/top-eco.done: $(TOP_STAMPS)/top-eco.key
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb
+	  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR=$(TOP_ECO_REPAIR)
 	touch $@
 
 # The GDS merge takes the routed slice, so this stage stops on its key while the slice has no 6_final.gds.

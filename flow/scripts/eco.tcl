@@ -42,10 +42,15 @@ proc eco_report {report} {
   return [list $setup $hold]
 }
 
+# ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold)
+set repair_kinds [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {setup hold}}]
+
 eco_extract
 lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: no timing miss on the routed database; written unchanged"
+set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
+set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+if {!$repair_setup && !$repair_hold} {
+  puts "eco: no miss of a kind in ECO_REPAIR ($repair_kinds); written unchanged"
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
   exit
 }
@@ -59,10 +64,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {$setup < 0} {
+if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
 }
-if {$hold < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+if {"hold" in $repair_kinds && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
     utl::warn FLW 971 "eco hold repair stopped: $message"
   }
