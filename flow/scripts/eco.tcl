@@ -65,7 +65,7 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
 }
 if {"hold" in $repair_kinds && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
