@@ -67,7 +67,7 @@ define slice_stage
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-check-floorplan slice-check-floorplan-bad slice-ci slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-image-route slice-check-floorplan slice-check-floorplan-bad slice-ci slice-image slice-clean
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_KEY),do-yosys-canonicalize do-yosys do-1_synth,$(SLICE_RESULTS)/1_synth.odb,$(SLICE_SYNTH_DONT_USE))
@@ -129,3 +129,8 @@ slice-image: slice-place
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
+
+# Layout picture of the routed slice
+slice-image-route:
+	klayout -zz -rd layout_def=$(SLICE_RESULTS)/6_final.def -rd out=$(SLICE_REPORTS)/sgu_slice_route.png -rd width_ratio=1 \
+	  -rd lefs="$(SLICE_LEFS)" -r flow/scripts/routed_image.py

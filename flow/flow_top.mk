@@ -175,3 +175,12 @@ $(TOP_STAMPS)/top-final.key: FORCE | $(TOP_STAMPS)/top-eco.done
 $(TOP_STAMPS)/top-final.done: $(TOP_STAMPS)/top-final.key
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
+
+# Layout picture of the routed top, from the finishing stage's DEF
+TOP_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_SLICE_VIEWS)/sgu_slice.lef
+
+.PHONY: top-image
+top-image:
+	klayout -zz -rd layout_def=$(TOP_RESULTS)/6_final.def -rd out=$(TOP_REPORTS)/sgu_top_route.png -rd width_ratio=2 \
+	  -rd lefs="$(TOP_IMAGE_LEFS)" -r $(CURDIR)/flow/scripts/routed_image.py

@@ -208,3 +208,23 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 15,267 at 70% of the first pass, 15 unroutable nets
      - 
      - slice-route-4.rst
+   * - slice-route-5
+     - sgu_slice
+     - rebuilt from the floorplan with macro pins on M3 tracks; first detailed pass complete, routing at landing
+     - -35.8 after the tree
+     - -76.4
+     - -17.0 at FF, TNS -18.8
+     - 793 gcells kept
+     - 31,291 after the first pass, no unroutable net
+     - 
+     - slice-route-5.rst
+   * - top-route-2
+     - sgu_top
+     - tree on views of slice-route-4, global and detailed route clean, hold ECO running at landing
+     - -205.6 after the tree; -275.7 extracted after routing
+     - -62,256; -267,606
+     - +9.6 after the tree; -102.6 at FF extracted
+     - 128 gcells kept
+     - 0 after ten passes
+     - 
+     - top-route-2.rst

@@ -40,3 +40,51 @@ end-of-line keep-out, recheck and shorts on M2 to M4::
     Recheck             15   4832      0   4852      0   2270      0   1183      0    307      0    106
     Short                0   2425     88    433     23    936     20    113     25    260     34    100
     eolKeepOut           0   5010      0    934      0   2155      0    166      0     53      0     35
+
+The passes after it brought the count down to none in ten passes, 2 h 26 min in all on 8 threads
+(peak 12.9 GB), with no antenna violation::
+
+    violations after each pass: 31640 4612 4249 303 33 7 5 3 3 0
+    [INFO ANT-0002] Found 0 net violations.
+    Total wire length = 736482 um.   Total number of vias = 541055.
+
+Layers of the H-tree
+--------------------
+
+The H-tree nets kept ``clk_htree`` through detailed routing (double width and spacing on M6 and M7),
+but most of them were not routed on M6 and M7. Segments per layer in the routed database (written to
+DEF from ``5_3_fillcell.odb``)::
+
+    clk_htree_root_net:      M3 4    M4 13   M5 4
+    clk_htree_trunk_1_net:   M3 8    M4 2
+    clk_htree_trunk_2_net:   M3 4    M4 22   M5 7
+    clk_htree_centre_net:    M2 9    M3 27   M4 119  M5 37
+    clk_htree_quarter_e_net: M3 6    M4 6    M5 1
+    clk_htree_quarter_w_net: M3 6    M4 6    M5 2
+    clk_htree_row_es_net:    M2 3    M3 6    M4 6    M5 9    M6 33   M7 10
+    clk_htree_row_en_net:    M3 2    M4 5    M5 12   M6 49   M7 15
+    clk_htree_row_ws_net:    M2 3    M3 6    M4 6    M5 6    M6 14   M7 4
+    clk_htree_row_wn_net:    M3 2    M4 2    M5 2    M6 10   M7 3
+
+Only the four row nets, which run over the slices, reach M6 and M7. The clock layer range is M4 to
+M7 for every clock net that reaches no register (``top_pre_grt.tcl``), and along the spine the router
+keeps the upper H-tree levels on M4 and M5. The H-tree must be routed on M6 and M7 before the other
+nets, with its own layer range, and its wires then fixed; that is open.
+
+Timing on extracted parasitics
+------------------------------
+
+The ECO stage's first report (OpenRCX extraction, both corners) on this routed database::
+
+    setup worst -275.7 ps   total -267606.3 ps
+    hold worst -102.6 ps    total -35619.9 ps
+
+Hold, which was +9.6 ps after the tree on placement parasitics, now misses inside the output
+collector's link FIFOs at the fast corner (``read_index`` and ``spare_count`` to the spare words and
+``out_word``, -74.5 ps and less). The top's ECO repairs hold only; it was running at landing, as was
+the slice's detailed route, so the top's GDS, its sign-off run and flat timing are not reached in this
+run.
+
+The picture (``runs/img/sgu_top_route.png``) is drawn from the same DEF with
+``flow/scripts/routed_image.py``: wires on M2 to M7 in outline, slices as their abstracts, power grid
+left out.
