@@ -199,6 +199,14 @@ fills about a third of the channel's free area. The fence is removed before lega
 the repair buffers can still go anywhere, and a trial route of that placement has no overflow
 (runs/slice-place-4).
 
+Each macro pin is a 24 nm square on M4 at the macro's edge, inside the macro's own M4 obstruction.
+The router reaches it along its M4 track and through a via from an M3 track, so every macro stands
+where an M4 track runs through its pins (bank rows and the buffer at multiples of 48 nm in y,
+runs/slice-route-2) and an M3 track crosses them in x. Where none crossed, at the east bank column
+and the index buffer, the first detailed pass stopped on 15 of their nets (runs/slice-route-4). The
+geometry script moves such a macro by less than a track pitch and stops if any pin is left without
+a track.
+
 Clocking
 --------
 

@@ -9,22 +9,22 @@ built in ASAP7 for 1.125 GHz as eight placements of one hardened slice (`sgu_sli
 SRAMs) around a top (`sgu_top`) that holds the stream logic, the output collector, the register
 ring and the clock H-tree.
 
-![sgu_top placed, slice views estimated](runs/img/sgu_top_place.png)
+![sgu_top routed](runs/img/sgu_top_route.png)
 
-*sgu_top after detailed placement (run top-place-1, an earlier outline): eight slice placements
-(grey), the spine with the index distributor and beat registers (blue), the output collector
-(red), the fill sequencer (green) and the ring controller (violet).*
+*sgu_top after detailed routing (run top-route-2): the eight slice placements as their abstracts, the
+spine's wires on M2 to M5 and the branches over the slices on M6 (yellow) and M7 (red); the power
+grid is left out.*
 
-This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). Both levels have
-their clock trees. The slice's global route keeps 327 gcells of overflow for the detailed router, and
-both levels were in global or detailed routing when these figures were written. Detailed routing to
-the end, GDS, the views of a routed slice and the whole sign-off run are open.
+This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The top is routed
+with no violation on views of a slice after its tree. The slice's detailed route now passes its first
+pass without an unroutable net and was still running when these figures were written. The ECO stage,
+GDS, the views of a routed slice, the whole sign-off run and flat timing are open.
 
 ## Targets and measured results
 
 Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come from the runs named,
-made on commits `025352e` to `f39a74c` (and the flow changes after `f39a74c` that the run records
-name), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
+made on commits `025352e` to `f39a74c`, and from `3592b23` for runs slice-route-4, slice-route-5 and
+top-route-2 (the top's stages up to routing on `d1be4fb`), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -36,10 +36,12 @@ name), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they 
 | random 25% bitmaps, unit | reported | 62.74 a cycle | top bench `random_bitmaps` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 606/606, 261/261) | `--only lock,design,bench,mutants,coverage` at each level |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 29/30 and 17/20 | same |
-| slice setup, SS | met | -2.9 ps placed; -16.4 ps, TNS -133 ps after the tree, useful skew and repair | runs/slice-route-3 |
-| slice hold, FF | met | -2.3 ps, TNS -3.1 ps after the tree | runs/slice-route-3 |
-| slice clock tree | 240 ps budget inside the slice | mean 390.2 ps before the useful skew, registers 354.1 to 431.8 ps at SS | runs/slice-route-3 |
-| slice global route | no overflow | none on the tree of runs/slice-cts-3; 327 gcells kept for the detailed router on the tree of runs/slice-route-3 | runs/slice-cts-3, runs/slice-route-3 |
+| slice setup, SS | met | -35.8 ps, TNS -76.4 ps after the tree, useful skew and repair | runs/slice-route-5 |
+| slice hold, FF | met | -17.0 ps, TNS -18.8 ps after the tree (hold repair at its 3% buffer limit) | runs/slice-route-5 |
+| slice clock tree | 240 ps budget inside the slice | mean 368.4 ps before the useful skew, registers 346.8 to 414.8 ps at SS | runs/slice-route-5 |
+| slice global route | no overflow | 793 gcells kept for the detailed router | runs/slice-route-5 |
+| slice detailed route | no violation | first pass 31,291 violations and no unroutable net; still routing | runs/slice-route-5 |
+| top detailed route | no violation | 0 after ten passes (128 gcells of global overflow kept) | runs/top-route-2 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
 | slice utilization | 48% | 45.3% placed (CI floorplan check), 50.9% after the tree and hold repair (`make check-utilization`) | runs/slice-route-3 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
@@ -51,6 +53,8 @@ name), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they 
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
 | insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
 | top setup and hold after its tree | met | setup -205.6 ps, TNS -62.3 ns (`rst_n` to the collector, `idx_tdest` to `fill_tready`); hold met at SS and FF (+9.6 ps) | runs/top-cts-3 |
+| top setup and hold, routed, extracted | met | setup -275.7 ps; hold -102.6 ps at FF inside the collector's link FIFOs (ECO before repair) | runs/top-route-2 |
+| H-tree on M6 and M7 | M6 and M7, double width and spacing | rule kept on all ten nets; only the four row nets reach M6 and M7, the rest run on M2 to M5 | runs/top-route-2 |
 | flat timing, IR drop, hold buffers, DRC, LVS | see doc/plan.rst | not run on routed databases | |
 
 ## What is closed and what is open
@@ -76,21 +80,23 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice routing: the first detailed route stopped on macro pins half a track off the grid
-  (runs/slice-route-2). With the macros on the grid, global routing kept restarting beside the index
-  buffer with fewer clock rules, so the rules now come off before it, and it keeps 327 gcells of
-  overflow for the detailed router (runs/slice-route-3). The detailed route, GDS and the views of a
-  routed slice follow.
-- Slice timing: -16.4 ps of setup and -2.3 ps of hold after the tree, to be judged again on the
-  routed database.
+- Slice routing: the first detailed pass stopped twice on the same 15 nets at macros whose pins no
+  M3 track crossed (runs/slice-route-4). With every macro pin on an M3 track the first pass ends with
+  no unroutable net (runs/slice-route-5); the route was still running over 793 gcells of kept global
+  overflow. The ECO stage, GDS and the views of a routed slice follow.
+- Slice timing: -35.8 ps of setup and -17.0 ps of hold after the tree (runs/slice-route-5), for the
+  routed database's ECO stage.
 - Slice utilization after the tree is 50.9% against 48%: the tree, hold cells and repair added 6.7%
   of cell area against the 4% the outline allowed.
 - Insertion delay: 737.7 ps against 595 ps. The H-tree takes 335.7 ps against 330 ps, and the slice's
   tree about 402 ps against 240 ps.
-- Top: setup -205.6 ps at SS, on `rst_n` through the collector's port reset 600 um east of the pin and
-  on `idx_tdest` to `fill_tready`, both with about 156 ps of skew between the top's ungated and gated
-  registers (runs/top-cts-3); routing and GDS. In its first global route the router took the
-  H-tree's double width and spacing off one H-tree net to clear the spine (GRT-0273).
+- Top: setup -205.6 ps at SS after the tree and -275.7 ps on extracted parasitics, on `rst_n` through
+  the collector's port reset 600 um east of the pin and on `idx_tdest` to `fill_tready`, both with
+  about 156 ps of skew between the top's ungated and gated registers (runs/top-cts-3); hold -102.6 ps
+  at FF after routing inside the collector's link FIFOs, for the hold-only ECO (runs/top-route-2); GDS.
+- H-tree: its nets keep double width and spacing, but the root, trunk, centre and quarter nets are
+  routed on M2 to M5 under the clock layer range M4 to M7 (runs/top-route-2). They need a route of
+  their own on M6 and M7 ahead of the other nets.
 - Whole sign-off in both modes at both levels (`make signoff`), flat timing, IR drop, and the own
   checks on routed databases; the remaining mutant survivors, each listed with its reason in
   runs/bench-2.rst.
@@ -107,8 +113,9 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | `bash .ci/run` | the test command: `make ci` (below), from an empty build folder |
 | `make ci` | lock, model test, slice and top function checks with mutants and coverage, slice flow through placement, floorplan check and its failing case, early sign-off of both levels |
 | `make model` | Murphi models (outside CI) |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow by stage |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` repairs timing on the routed database |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs hold only) |
+| `make slice-image-route`, `top-image` | layout pictures of the routed levels |
 | `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own |
 | `make own-checks` | reset and scan simulations and the physical checks on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the own checks (hours; outside CI) |
