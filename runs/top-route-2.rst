@@ -81,9 +81,15 @@ The ECO stage's first report (OpenRCX extraction, both corners) on this routed d
 
 Hold, which was +9.6 ps after the tree on placement parasitics, now misses inside the output
 collector's link FIFOs at the fast corner (``read_index`` and ``spare_count`` to the spare words and
-``out_word``, -74.5 ps and less). The top's ECO repairs hold only; it was running at landing, as was
-the slice's detailed route, so the top's GDS, its sign-off run and flat timing are not reached in this
-run.
+``out_word``, -74.5 ps and less). The top's ECO repairs hold only. Its repair found 2,238 endpoints
+and inserted 463 hold buffers (HB cells allowed), and the ECO then routed 4,309 nets again around
+2,177 added, resized or moved instances::
+
+    [INFO RSZ-0032] Inserted 463 hold buffers.
+    eco: 2177 instances added, resized or moved; 4309 nets routed again
+
+Its detailed route was running at landing, as was the slice's, so the top's GDS, its sign-off run and
+flat timing are not reached in this run.
 
 The picture (``runs/img/sgu_top_route.png``) is drawn from the same DEF with
 ``flow/scripts/routed_image.py``: wires on M2 to M7 in outline, slices as their abstracts, power grid

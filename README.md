@@ -72,6 +72,11 @@ Closed:
   decoder's window registers, with setup and hold repaired to within 17 ps.
 - The top's H-tree and `ring_clk` trunk, each holding its eight slice pins within 1.1 ps, and the
   collector's fence, which meets the `act_data` budget.
+- The top's global and detailed route: no violation after ten passes (runs/top-route-2), with the
+  tree builder's clock rules taken off before global routing and the H-tree's rule restored before
+  detailed routing.
+- Slice macro placement on the M4 and M3 track grids, which removed the detailed router's unroutable
+  nets at the macro pins (runs/slice-route-4, runs/slice-route-5).
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
   scan (`scripts/check_floorplan.tcl`, in CI), four-state reset simulation, scan shift
   simulation, utilization by region, channels, insertion delay and skew across the levels,
