@@ -52,7 +52,9 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, \
   top_die_area.tcl top_floorplan.tcl top_pdn.tcl top_htree.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pins.tcl top_place.tcl top_ring_trunk.tcl top_collector_fence.tcl \
   top_scan_stitch.tcl top_port_buffers.tcl top_fence_release.tcl)
-TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(SLICE_VIEW_SOURCE)
+# The view source is not a setting: the views' content enters the keys of synthesis (abstract and ports) and of
+# the clock tree (timing models), so a new source reruns only what its views change.
+TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE)
 
 # A stage's key lists the hashes of its inputs, its part of config.mk (from one heading to the next, or from
 # the top with no first heading) and the settings, with the key of the stage before it. The key file is
