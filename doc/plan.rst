@@ -215,8 +215,10 @@ root of an H-tree. From the root, M6 runs east and west to the quarter points (m
 pins of columns 0 and 1, and of columns 2 and 3), M7 north and south to the two rows' pin lines, and
 M6 east and west to the slices' ``clk`` pins. Each slice has its pin at the same local place on M5,
 so the tree is symmetric about its root. A Tcl script places the buffers at the branch points from
-the slice instances' positions, fixes them, and routes the tree at double width and spacing. The
-top's own registers hang off a separate branch that leaves at the root and is balanced to the
+the slice instances' positions and fixes them. At the end of the clock tree stage a second script
+routes the H-tree alone on M6 and M7, before any other net, with wires of 0.16 um at twice the
+minimum spacing. Twice the minimum width (0.064 um) is not in the M6 and M7 width table, whose next
+width is 0.16 um (runs/htree-route-1). The top's own registers hang off a separate branch that leaves at the root and is balanced to the
 slices' mean register arrival. ``ring_clk`` has a trunk of the same shape, built by
 ``top_ring_trunk.tcl`` from fixed buffers before global placement, because the stock tree builder
 left its eight slice pins 225.5 ps apart. With the trunk they lie within 1.0 ps, and the top's ring

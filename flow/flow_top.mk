@@ -123,7 +123,7 @@ top-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl RUN_LOG_NAME_STEM=top_report
 
 # Clock tree, routing and finishing
-TOP_CTS_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_cts.tcl top_post_cts.tcl) $(CURDIR)/constraints/sgu_top.sdc \
+TOP_CTS_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_cts.tcl top_post_cts.tcl top_htree_route.tcl) $(CURDIR)/constraints/sgu_top.sdc \
   $(addprefix $(TOP_SLICE_VIEWS)/, sgu_slice_ss.lib sgu_slice_tt.lib sgu_slice_ff.lib)
 TOP_GRT_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_grt.tcl grt_incremental.tcl)
 TOP_SLICE_GDS = $(TOP_SLICE_RESULTS)/6_final.gds

@@ -187,3 +187,6 @@ puts $handle [format "top delay buffers at ring_top     %6d" $ring_delay_buffers
 close $handle
 puts [read [set handle [open $report_dir/4_cts_clock_pins.rpt]]]
 close $handle
+
+# H-tree wires, last in this stage
+source [file join [file dirname [info script]] top_htree_route.tcl]

@@ -16,26 +16,26 @@ foreach net [$block getNets] {
 utl::info FLW 974 "non-default rules taken off $cleared clock nets"
 
 # H-tree wires
-# Double width and spacing on M6 and M7. Below M6 the rule keeps the stock width.
-create_ndr -name clk_htree -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} -spacing {M6:M7 *2}
+# The clock tree stage routed the H-tree with rule clk_htree (top_htree_route.tcl), and the global
+# router leaves nets that have wires as they are.
 set htree_nets 0
 foreach net [$block getNets] {
   if {[string match clk_htree_* [$net getName]]} {
-    assign_ndr -ndr clk_htree -net [$net getName]
+    if {[$net getWire] eq "NULL"} {
+      error "H-tree net [$net getName] has no wires: the clock tree stage must route the H-tree first"
+    }
     incr htree_nets
   }
 }
 if {$htree_nets == 0} {
   error "no clk_htree_* net: the floorplan's H-tree script must run first"
 }
-puts "Rule clk_htree on $htree_nets H-tree nets"
+puts "H-tree: $htree_nets nets routed before global routing"
 
 # Clock layers
-# OpenROAD has no layer range for a single net. The global router gives one range to every clock net
-# that reaches no register clock pin, which takes in the upper levels of the top's own trees as well
-# as the H-tree. With M6-M7 the gated branches' root nets, up to 200 um along the spine, piled onto M6
-# and global routing overflowed by 51,079 after five iterations. With M4-M7 it ended without overflow,
-# but the H-tree nets then run partly on M4 and M5.
+# The global router gives one range to every clock net that reaches no register clock pin. With M6-M7
+# the gated branches' root nets, up to 200 um along the spine, piled onto M6 and global routing
+# overflowed by 51,079 after five iterations, so the top's own trees take M4-M7.
 set_routing_layers -clock M4-M7
 
 source [file join [file dirname [info script]] grt_incremental.tcl]

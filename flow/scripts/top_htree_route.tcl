@@ -1,0 +1,35 @@
+# H-tree route on M6 and M7, ahead of every other net
+# The global router has one layer range for all clock nets that reach no register, and the spine's gated
+# branch roots need M4 and M5 under it. So the H-tree is routed alone at the end of the clock tree stage,
+# globally with the clock range M6-M7 and then in detail. The next stage's global route keeps nets that
+# already have wires and routes the rest with the clock range M4-M7. Both routes must run in separate
+# sessions, because the net list given to set_nets_to_route stays in force for later global routes.
+set block [ord::get_db_block]
+
+# Wide wires
+# M6 and M7 take only the widths of their width table (0.032, 0.16, 0.288 um and up), so the H-tree's
+# wide wire is 0.16 um rather than twice the minimum. A 0.064 um wire left six Rect Only violations at
+# the north row pins and pushed 183 um of the route down to M4 (runs/htree-route-1).
+create_ndr -name clk_htree -width {M1:M5 *1 M6:M7 0.16 M8:Pad *1} -spacing {M6:M7 *2}
+set htree_nets {}
+foreach net [$block getNets] {
+  if {[string match clk_htree_* [$net getName]]} {
+    assign_ndr -ndr clk_htree -net [$net getName]
+    lappend htree_nets [$net getName]
+  }
+}
+if {![llength $htree_nets]} {
+  error "no clk_htree_* net: the floorplan's H-tree script must run first"
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+set_nets_to_route $htree_nets
+global_route -allow_congestion -verbose
+
+detailed_route -droute_end_iter 10 -verbose 1 -output_drc $::env(REPORTS_DIR)/4_cts_htree_drc.rpt
+
+foreach name $htree_nets {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "H-tree net $name has no wires after its route"
+  }
+}
