@@ -228,3 +228,33 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after ten passes
      - 
      - top-route-2.rst
+   * - htree-route-1
+     - sgu_top, H-tree nets only
+     - trial: the ten H-tree nets routed alone on M6 and M7 before the rest
+     - not timed
+     - not timed
+     - not timed
+     - none (H-tree alone, then the rest)
+     - 0 with 0.16 um wires (6 Rect Only with 0.064 um)
+     - 
+     - htree-route-1.rst
+   * - slice-route-6
+     - sgu_slice
+     - rebuilt from an empty build folder; detailed route at pass 15 at landing
+     - -35.8 after the tree
+     - -76.4
+     - -17.0 at FF, TNS -18.8
+     - 793 gcells kept
+     - 417 after fifteen passes, 293 of them in one 15 um tile at the centre
+     - 
+     - slice-route-6.rst
+   * - top-route-3
+     - sgu_top
+     - rebuilt from an empty build folder; routed clean; hold ECO running at landing
+     - -212.5 after the tree; -312.6 extracted after routing
+     - -64,039; -219,298
+     - +8.8 at FF after the tree; -134.0 extracted (SS and FF)
+     - none
+     - 0 after nine passes
+     - 
+     - top-route-3.rst
