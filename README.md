@@ -15,16 +15,19 @@ ring and the clock H-tree.
 spine's wires on M2 to M5 and the branches over the slices on M6 (yellow) and M7 (red); the power
 grid is left out.*
 
-This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The top is routed
-with no violation on views of a slice after its tree. The slice's detailed route now passes its first
-pass without an unroutable net and was still running when these figures were written. The ECO stage,
-GDS, the views of a routed slice, the whole sign-off run and flat timing are open.
+This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The top routes
+with no violation on views of a slice after its tree (runs/top-route-2, runs/top-route-3). The slice's
+detailed route converges slowly, on a hot spot at the slice centre, and has not ended (runs/slice-route-6).
+The top misses hold by 134 ps at SS and FF on extracted parasitics, from one long stage of its own
+clock tree. GDS, the views of a routed slice, the whole sign-off run and flat timing are open.
 
 ## Targets and measured results
 
 Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come from the runs named,
-made on commits `025352e` to `f39a74c`, and from `3592b23` for runs slice-route-4, slice-route-5 and
-top-route-2 (the top's stages up to routing on `d1be4fb`), whose RTL is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
+made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
+top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
+`3e5eda5` for top-route-3 (both rebuilt from an empty build folder), and from `d758eac` for the trial
+htree-route-1. The RTL of all of them is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -40,10 +43,10 @@ top-route-2 (the top's stages up to routing on `d1be4fb`), whose RTL is the froz
 | slice hold, FF | met | -17.0 ps, TNS -18.8 ps after the tree (hold repair at its 3% buffer limit) | runs/slice-route-5 |
 | slice clock tree | 240 ps budget inside the slice | mean 368.4 ps before the useful skew, registers 346.8 to 414.8 ps at SS | runs/slice-route-5 |
 | slice global route | no overflow | 793 gcells kept for the detailed router | runs/slice-route-5 |
-| slice detailed route | no violation | first pass 31,291 violations and no unroutable net; still routing | runs/slice-route-5 |
-| top detailed route | no violation | 0 after ten passes (128 gcells of global overflow kept) | runs/top-route-2 |
+| slice detailed route | no violation | 417 after fifteen passes (31,291 after the first), 60% of them in one 15 um tile at the centre; not ended | runs/slice-route-6 |
+| top detailed route | no violation | 0 after nine passes, no global overflow | runs/top-route-3 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
-| slice utilization | 48% | 45.3% placed (CI floorplan check), 50.9% after the tree and hold repair (`make check-utilization`) | runs/slice-route-3 |
+| slice utilization | 48% | 45.3% placed (CI floorplan check), 51.2% after the tree and hold repair (`make check-utilization` on `4_cts.odb`) | runs/slice-route-6 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
 | SLVT share | at most 32% of cells | slice 1.2% placed, top 23.8% in global placement | runs/slice-place-3, `make check-slvt` |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
@@ -53,8 +56,8 @@ top-route-2 (the top's stages up to routing on `d1be4fb`), whose RTL is the froz
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
 | insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
 | top setup and hold after its tree | met | setup -205.6 ps, TNS -62.3 ns (`rst_n` to the collector, `idx_tdest` to `fill_tready`); hold met at SS and FF (+9.6 ps) | runs/top-cts-3 |
-| top setup and hold, routed, extracted | met | setup -275.7 ps; hold -102.6 ps at FF inside the collector's link FIFOs (ECO before repair) | runs/top-route-2 |
-| H-tree on M6 and M7 | M6 and M7, double width and spacing | rule kept on all ten nets; only the four row nets reach M6 and M7, the rest run on M2 to M5 | runs/top-route-2 |
+| top setup and hold, routed, extracted | met | setup -312.6 ps; hold -134.0 ps at SS and FF into the collector's link FIFOs (ECO before repair) | runs/top-route-3 |
+| H-tree on M6 and M7 | M6 and M7, double width and spacing | routed databases: only the four row nets reach M6 and M7. Trial of the H-tree's own route with 0.16 um wires (0.064 um is not in the width table): nine of ten nets on M6 and M7, no violation | runs/top-route-2, runs/htree-route-1 |
 | flat timing, IR drop, hold buffers, DRC, LVS | see doc/plan.rst | not run on routed databases | |
 
 ## What is closed and what is open
@@ -72,9 +75,8 @@ Closed:
   decoder's window registers, with setup and hold repaired to within 17 ps.
 - The top's H-tree and `ring_clk` trunk, each holding its eight slice pins within 1.1 ps, and the
   collector's fence, which meets the `act_data` budget.
-- The top's global and detailed route: no violation after ten passes (runs/top-route-2), with the
-  tree builder's clock rules taken off before global routing and the H-tree's rule restored before
-  detailed routing.
+- The top's global and detailed route: no violation after ten passes (runs/top-route-2) and again
+  after nine on a rebuild from an empty build folder, with no global overflow (runs/top-route-3).
 - Slice macro placement on the M4 and M3 track grids, which removed the detailed router's unroutable
   nets at the macro pins (runs/slice-route-4, runs/slice-route-5).
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
@@ -85,23 +87,29 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice routing: the first detailed pass stopped twice on the same 15 nets at macros whose pins no
-  M3 track crossed (runs/slice-route-4). With every macro pin on an M3 track the first pass ends with
-  no unroutable net (runs/slice-route-5); the route was still running over 793 gcells of kept global
-  overflow. The ECO stage, GDS and the views of a routed slice follow.
-- Slice timing: -35.8 ps of setup and -17.0 ps of hold after the tree (runs/slice-route-5), for the
-  routed database's ECO stage.
-- Slice utilization after the tree is 50.9% against 48%: the tree, hold cells and repair added 6.7%
-  of cell area against the 4% the outline allowed.
+- Slice routing: with every macro pin on an M3 track (runs/slice-route-5) the detailed route
+  converges, but slowly: 417 violations after fifteen passes, each later pass slower than the last
+  (runs/slice-route-6). Six in ten of them lie in one 15 um tile at the slice centre, where the banks'
+  read data meets the crossbar, and most of the rest at the index buffer's pins, the same places
+  where global routing keeps its overflow. The centre needs more routing room and a new placement.
+  The ECO stage, GDS and the views of a routed slice follow.
+- Slice timing: -35.8 ps of setup and -17.0 ps of hold after the tree (runs/slice-route-5 and -6), for
+  the routed database's ECO stage.
+- Slice utilization after the tree is 51.2% against 48% (runs/slice-route-6): the tree, hold cells
+  and repair add more cell area than the 4% the outline allowed.
 - Insertion delay: 737.7 ps against 595 ps. The H-tree takes 335.7 ps against 330 ps, and the slice's
   tree about 402 ps against 240 ps.
-- Top: setup -205.6 ps at SS after the tree and -275.7 ps on extracted parasitics, on `rst_n` through
-  the collector's port reset 600 um east of the pin and on `idx_tdest` to `fill_tready`, both with
-  about 156 ps of skew between the top's ungated and gated registers (runs/top-cts-3); hold -102.6 ps
-  at FF after routing inside the collector's link FIFOs, for the hold-only ECO (runs/top-route-2); GDS.
-- H-tree: its nets keep double width and spacing, but the root, trunk, centre and quarter nets are
-  routed on M2 to M5 under the clock layer range M4 to M7 (runs/top-route-2). They need a route of
-  their own on M6 and M7 ahead of the other nets.
+- Top timing: setup -312.6 ps and hold -134.0 ps (at SS and at FF) on extracted parasitics after
+  routing (runs/top-route-3). One stage of the top's own tree, a buffer at x = 445 um driving 13
+  loads over 215 um of the spine, carries 203 ps at FF, so the collector's gated registers are clocked
+  about 300 ps after the slices' registers that feed them. A tree built with the clock wires costed
+  as M4 did not narrow the spread. The collector needs its own branch from the H-tree at the east end
+  of the spine. The setup misses are `rst_n` through the collector's port reset and `idx_tdest` to
+  `fill_tready` (runs/top-cts-3). The top's hold ECO: see the run record; GDS waits for the slice.
+- H-tree: routed databases so far put only the four row nets on M6 and M7, with a 0.064 um wire that
+  the M6 and M7 width table does not allow. `flow/scripts/top_htree_route.tcl` now routes the H-tree
+  alone at the end of the tree stage with 0.16 um wires; in its trial nine of ten nets ran on M6 and
+  M7 with no violation and one trunk net went to M4 (runs/htree-route-1). It is not yet in a rebuild.
 - Whole sign-off in both modes at both levels (`make signoff`), flat timing, IR drop, and the own
   checks on routed databases; the remaining mutant survivors, each listed with its reason in
   runs/bench-2.rst.
