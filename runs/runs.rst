@@ -250,7 +250,7 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - slice-route-6.rst
    * - top-route-3
      - sgu_top
-     - rebuilt from an empty build folder; routed clean; hold ECO running at landing
+     - rebuilt from an empty build folder; routed clean; hold ECO stopped in its detailed route (1.39 million violations)
      - -212.5 after the tree; -312.6 extracted after routing
      - -64,039; -219,298
      - +8.8 at FF after the tree; -134.0 extracted (SS and FF)

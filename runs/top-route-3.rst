@@ -34,7 +34,7 @@ tree stage's inputs and make would have rebuilt the top from its tree.
      - 
      - setup -312.6 ps (TNS -219.3 ns), hold -134.0 ps (TNS -218.8 ns)
    * - ECO repair
-     - running at landing
+     - stopped in its detailed route
      - 393 hold buffers, hold not repaired within its margin; 3,280 instances changed, 5,764 nets routed again
 
 Detailed route violations after each pass::
@@ -43,6 +43,22 @@ Detailed route violations after each pass::
 
 The slice ``clk`` pins stayed within 1.1 ps and the ``ring_clk`` pins within 1.0 ps after the tree
 (``4_cts_clock_pins.rpt``), and the top's mean register arrival within 6.7 ps of its target.
+
+The ECO's detailed route
+------------------------
+
+This was the first run of the ECO stage's detailed route on a routed database. Its first pass
+counted 1,013,145 violations at 40% and 1,394,421 at 60%, 32 minutes in, against 21,258 after the
+whole first pass of the route itself. The log printed 2,530 warnings, all on 82 of the nets that the
+hold repair had made::
+
+    Warning: marker bloat 4x width but could not find two grids to add marker cost
+      marker -- src: net3078
+        bbox = ( 97.38, 161.928 ) - ( 97.398, 161.964 ) on Layer M2
+
+The run was stopped as not converging and wrote no database. The cause is not found. The next try
+should destroy the wires of every net that the new cells touch and of their neighbours as well, or
+every wire with the guides kept, and run the route again; a run on the slice needs the same.
 
 Why hold misses by 134 ps
 -------------------------
