@@ -22,7 +22,9 @@ if {![llength $htree_nets]} {
   error "no clk_htree_* net: the floorplan's H-tree script must run first"
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+# The flow drops MIN_ROUTING_LAYER and MAX_ROUTING_LAYER before this stage, so the top's signal range
+# from config.mk is written out here.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_nets_to_route $htree_nets
 global_route -allow_congestion -verbose
 
