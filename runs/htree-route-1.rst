@@ -73,11 +73,26 @@ a net that already has wires. In the same session as the H-tree's own route, a s
 ``set_nets_to_route`` makes stays set. The H-tree's route must therefore run in the stage before global
 routing.
 
+In the flow's stages
+--------------------
+
+The tree stage with ``top_htree_route.tcl`` sourced at its end was run once on this session's
+``3_place.odb`` (8 threads). It built the tree as before (pins within 1.1 ps) and then stopped in the
+H-tree route, because the flow drops ``MIN_ROUTING_LAYER`` before that stage::
+
+    Error: cts.tcl, 90 can't read "::env(MIN_ROUTING_LAYER)": no such variable
+
+With the signal range written out (commit ``e27ab36``), the script was run alone on the top's
+``4_cts.odb`` of runs/top-route-3 through the flow's ``run`` target, in 19 minutes on 8 threads:
+violations 4, 2, 3, 0 after each pass and the same wire per layer as above (M4 111 um, M5 155 um,
+M6 1,206 um, M7 68 um). The global route stage on that database found the wires
+(``H-tree: 10 nets routed before global routing``).
+
 Result and what is open
 -----------------------
 
 ``flow/scripts/top_htree_route.tcl``, with the 0.16 um rule, routes the H-tree at the end of the
-clock tree stage (sourced by ``top_post_cts.tcl``). Not yet run: the whole stage with it, and
-whether the main detailed router keeps the H-tree's wires as they are. Open: the second trunk net on
-M4. Routed databases before this change (runs/top-route-2
-and this session's rebuild) carry the 0.064 um rule on M6 and M7.
+clock tree stage (sourced by ``top_post_cts.tcl``). Not yet run: the whole tree stage with the fixed
+script, the global route to its end on a database with the H-tree's wires, and whether the main
+detailed router keeps those wires as they are. Open: the second trunk net on M4. Routed databases
+before this change (runs/top-route-2, runs/top-route-3) carry the 0.064 um rule on M6 and M7.
