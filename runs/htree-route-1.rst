@@ -86,13 +86,19 @@ With the signal range written out (commit ``e27ab36``), the script was run alone
 ``4_cts.odb`` of runs/top-route-3 through the flow's ``run`` target, in 19 minutes on 8 threads:
 violations 4, 2, 3, 0 after each pass and the same wire per layer as above (M4 111 um, M5 155 um,
 M6 1,206 um, M7 68 um). The global route stage on that database found the wires
-(``H-tree: 10 nets routed before global routing``).
+(``H-tree: 10 nets routed before global routing``), took 21.4 min against 33.8 min in runs/top-route-3,
+dropped no clock rule, and kept 52 gcells of overflow (M2 7, M4 21, M6 24) where top-route-3 had none.
+The H-tree's wires came out of it unchanged (M4 112 um, M5 155 um, M6 1,206 um, M7 69 um)::
+
+    M4             1061842        371072           34.95%             2 /  0 / 21
+    M6             2312416        242013           10.47%             2 /  0 / 24
+    Total         10952129       1257148           11.48%             5 /  0 / 52
 
 Result and what is open
 -----------------------
 
 ``flow/scripts/top_htree_route.tcl``, with the 0.16 um rule, routes the H-tree at the end of the
 clock tree stage (sourced by ``top_post_cts.tcl``). Not yet run: the whole tree stage with the fixed
-script, the global route to its end on a database with the H-tree's wires, and whether the main
-detailed router keeps those wires as they are. Open: the second trunk net on M4. Routed databases
+script, and the detailed route after it, which must show that the router keeps the H-tree's wires
+and clears the 52 gcells of overflow. Open: the second trunk net on M4. Routed databases
 before this change (runs/top-route-2, runs/top-route-3) carry the 0.064 um rule on M6 and M7.
