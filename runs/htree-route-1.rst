@@ -4,7 +4,7 @@ htree-route-1: the H-tree routed on its own, ahead of the other nets
 In runs/top-route-2 only the four row nets of the H-tree reached M6 and M7, because the global router
 has one layer range for every clock net that reaches no register, and the spine's gated branch roots
 need M4 and M5 under it. This trial routes the ten H-tree nets alone first. It ran in a scratch build
-folder on the top's ``3_place.odb`` of this session's rebuild (the H-tree buffers are placed and fixed
+folder on the top's ``3_place.odb`` of runs/top-route-3 (the H-tree buffers are placed and fixed
 there by the floorplan), through the flow's ``run`` target, with the trial script kept outside the
 repository. Its result is ``flow/scripts/top_htree_route.tcl``, which is not yet in a full rebuild.
 
@@ -76,7 +76,7 @@ routing.
 In the flow's stages
 --------------------
 
-The tree stage with ``top_htree_route.tcl`` sourced at its end was run once on this session's
+The tree stage with ``top_htree_route.tcl`` sourced at its end was run once on the
 ``3_place.odb`` (8 threads). It built the tree as before (pins within 1.1 ps) and then stopped in the
 H-tree route, because the flow drops ``MIN_ROUTING_LAYER`` before that stage::
 

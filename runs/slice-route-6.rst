@@ -34,7 +34,7 @@ Violations after each detailed pass, and the time of each pass (h:mm:ss)::
     0:08:30 0:09:35 0:12:00 0:29:49
 
 The router holds about 20 GB. From the eleventh pass on, each pass removes a few percent of the
-violations and takes longer than the one before, so the route did not end in this session.
+violations and takes longer than the one before, so the route had not ended when this record was written.
 
 Where the violations are
 ------------------------

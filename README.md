@@ -26,7 +26,7 @@ clock tree. GDS, the views of a routed slice, the whole sign-off run and flat ti
 Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come from the runs named,
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
-`3e5eda5` for top-route-3 (both rebuilt from an empty build folder), and from `d758eac` for the trial
+`3e5eda5` for top-route-3 (both rebuilt from an empty build folder), and from `d758eac` and `e27ab36` for the trial
 htree-route-1. The RTL of all of them is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
 
 | target | specification | measured | run |
