@@ -76,7 +76,7 @@ routing.
 In the flow's stages
 --------------------
 
-The tree stage with ``top_htree_route.tcl`` sourced at its end was run once on the
+The tree stage with ``top_htree_route.tcl`` sourced at its end was run once on the same
 ``3_place.odb`` (8 threads). It built the tree as before (pins within 1.1 ps) and then stopped in the
 H-tree route, because the flow drops ``MIN_ROUTING_LAYER`` before that stage::
 
