@@ -30,3 +30,32 @@ if {$members < 1000} {
   utl::error FLW 942 "east channel fence: only $members cells of channel 1, banks 4 to 7 and the snapshot found"
 }
 utl::info FLW 943 "east channel fence: $members cells"
+
+# Crossbar fence at the foot of the strip, over columns 1 and 2
+# Kept out of the east channel, a third of the crossbar went to the foot of the west channel, so channel 1's
+# 64 data nets crossed columns 1 and 2 at bank height. They made 504 of the 715 overflowed edges of global
+# routing and came up through the corner between the west channel and the strip, where the detailed router
+# kept most of its violations (runs/slice-route-6). The crossbar selects between both channels' data, so it
+# stands between the two channels' mouths. The placer keeps every other cell out of a fence, so the fence
+# is only as deep as the crossbar needs.
+set crossbar_box [list [lindex $column_x 1] [expr {$band_top + 2.0}] [expr {[lindex $column_x 2] + $bank_width}] [expr {$band_top + 8.0}]]
+set crossbar_region [odb::dbRegion_create $block crossbar]
+$crossbar_region setRegionType INCLUSIVE
+lassign [lmap value $crossbar_box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+odb::dbBox_create $crossbar_region $x1 $y1 $x2 $y2
+set crossbar_group [odb::dbGroup_create $crossbar_region crossbar_units]
+
+set crossbar_members 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst isBlock]} {
+    continue
+  }
+  if {[string match u_crossbar/* [string map {\\ ""} [$inst getName]]]} {
+    $crossbar_group addInst $inst
+    incr crossbar_members
+  }
+}
+if {$crossbar_members < 100} {
+  utl::error FLW 944 "crossbar fence: only $crossbar_members crossbar cells found"
+}
+utl::info FLW 945 "crossbar fence: $crossbar_members cells"

@@ -2,8 +2,8 @@
 #
 # The eight banks stand in four columns of two along the south edge of the core, 84 um tall. Columns 0 and 1
 # face the west logic channel with their pin edges, columns 2 and 3 the east one, and columns 1 and 2 stand
-# back to back. The index buffer stands upright at the foot of the north strip above the west channel, under
-# the index pins, with its pins facing east. Above it the strip keeps 17 um for the east-west nets.
+# back to back. The index buffer stands upright at the foot of the north strip against the west edge of the
+# core, with its pins facing east.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,11 +76,17 @@ set west_channel [list [expr {[lindex $column_x 0] + $bank_width}] $core_bottom 
 set east_channel [list [expr {[lindex $column_x 2] + $bank_width}] $core_bottom [lindex $column_x 3] $band_top]
 set north_strip [list $core_left $band_top $core_right $core_top]
 
-# Index buffer at the foot of the strip, over the middle of the west channel
-set buffer_x [snap [expr {([lindex $west_channel 0] + [lindex $west_channel 2] - $buffer_width) / 2}] 0.054]
-set buffer_y [expr {ceil(($band_top + 2.0) / $m4_pitch - 1e-6) * $m4_pitch}]
+# Index buffer at the foot of the strip, against the west edge of the core
+# Over the middle of the west channel it stood inside the decoder, which the placer spread on both sides of
+# it. Read data for the west half then crossed the buffer, where M2 and M4 are blocked, and the detailed
+# router kept a fifth of its violations along the buffer (runs/slice-route-6). At the edge, with its pins
+# facing east, every net of the buffer leaves towards the decoder.
+set buffer_x $core_left
+# Its keep-out must not overlap bank 2's, since the row cutter then cuts the rows between them for the
+# buffer alone and leaves row ends on top of the bank (DPL-0033).
+set buffer_y [expr {ceil(($band_top + 4.0) / $m4_pitch - 1e-6) * $m4_pitch}]
 set buffer_orient MY
-set buffer_x [snap_pins_to_m3 $buffer_x $buffer_width $buffer_orient nearest]
+set buffer_x [snap_pins_to_m3 $buffer_x $buffer_width $buffer_orient east]
 
 foreach x [concat $column_x $buffer_x] width [concat [lrepeat 4 $bank_width] $buffer_width] \
     orient [concat $column_orient $buffer_orient] {

@@ -10,7 +10,8 @@ set track_y_pitch 0.048
 set track_y_offset 0.012
 set pin_length 0.192
 set north_pitch 4
-set side_pitch 3
+# Two M4 tracks between chain pins keep the lowest of them 6 um above the index buffer's keep-out
+set side_pitch 2
 
 proc bus_bits {pattern} {
   set names {}
@@ -92,6 +93,9 @@ foreach input $chain_inputs output $chain_outputs {
   set y [expr {$side_track * $track_y_pitch + $track_y_offset}]
   if {$y < $band_top + 2.0} {
     utl::error FLW 923 "pin placement: chain pins reach down to the banks at $input"
+  }
+  if {$y < $buffer_y + $buffer_height + 2.0} {
+    utl::error FLW 924 "pin placement: chain pin $input beside the index buffer"
   }
   place_pin -pin_name $input -layer M4 -location [list [expr {$pin_length / 2}] $y] \
     -pin_size [list $pin_length 0.024]
