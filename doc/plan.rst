@@ -170,8 +170,12 @@ Regions
 The banks stand in four columns of two (84 um tall), paired so that their pin edges (M4, the left
 edge of the LEF) face two vertical logic channels. Nothing horizontal crosses the banks (M1 to M4 are
 blocked over them), so east-west nets use the north strip. The index buffer stays upright, because
-its M4 supply stripes must cross the slice's M5 straps, and stands at the foot of the strip above the
-west channel, under the index pins.
+its M4 supply stripes must cross the slice's M5 straps, and stands at the foot of the strip against
+the west edge of the core, with its pins facing east. In the middle of the strip above the west
+channel it stood inside the decoder, which the placer spread on both sides of it, and the read data
+of the west half then had to pass the buffer where M2 and M4 are blocked (runs/slice-route-6). The
+chain pins on the west edge are packed at two M4 tracks, so the lowest of them stays above the
+buffer's keep-out.
 
 The east channel is 17.1 um wide, which the four banks' pins need, and the west channel takes the
 remaining 65.66 um. A first placement held the decoder's rank-order stage in the west channel by a
@@ -195,9 +199,13 @@ between the two channels, and every net from the west channel to them crossed co
 bank height, where M2 and M4 are blocked. Global routing then overflowed in 1,629 gcells, all of
 them in the bank band (runs/slice-route-1). So global placement runs with a fence over the east
 channel that holds channel 1 and the wrappers of banks 4 to 7 and keeps every other cell out. It
-fills about a third of the channel's free area. The fence is removed before legalization, so that
-the repair buffers can still go anywhere, and a trial route of that placement has no overflow
-(runs/slice-place-4).
+fills about a third of the channel's free area. Kept out of the east channel, a third of the
+crossbar then went to the foot of the west channel, so channel 1's 64 data nets crossed columns 1
+and 2 at bank height: 504 of the 715 overflowed edges of runs/slice-route-6. A second fence holds
+the crossbar in a 6 um band at the foot of the strip over columns 1 and 2, between the two
+channels' mouths. The placer keeps every other cell out of a fence, so the band is only as deep as
+the crossbar needs. Both fences are removed before legalization,
+so that the repair buffers can still go anywhere.
 
 Each macro pin is a 24 nm square on M4 at the macro's edge, inside the macro's own M4 obstruction.
 The router reaches it along its M4 track and through a via from an M3 track, so every macro stands
@@ -218,8 +226,16 @@ so the tree is symmetric about its root. A Tcl script places the buffers at the 
 the slice instances' positions and fixes them. At the end of the clock tree stage a second script
 routes the H-tree alone on M6 and M7, before any other net, with wires of 0.16 um at twice the
 minimum spacing. Twice the minimum width (0.064 um) is not in the M6 and M7 width table, whose next
-width is 0.16 um (runs/htree-route-1). The top's own registers hang off a separate branch that leaves at the root and is balanced to the
-slices' mean register arrival. ``ring_clk`` has a trunk of the same shape, built by
+width is 0.16 um (runs/htree-route-1).
+
+The top's own registers stand at both ends of the spine: the distributor, the fill sequencer and
+the ring controller in the west, the output collector in the east. A branch buffer next to the
+H-tree's centre drives one fixed buffer for each end over a wide wire, which the H-tree route
+takes with its own nets. Before the tree step each end buffer moves to the middle of the registers
+that it drives, the tree builder grows a tree under each, and each is balanced on its own to the
+slices' mean register arrival. With a single branch at the centre, one stage of the builder's tree
+carried 203 ps along the collector, which was then clocked up to 300 ps after the slices that feed
+it (runs/top-route-3). ``ring_clk`` has a trunk of the same shape, built by
 ``top_ring_trunk.tcl`` from fixed buffers before global placement, because the stock tree builder
 left its eight slice pins 225.5 ps apart. With the trunk they lie within 1.0 ps, and the top's ring
 registers hang off a branch at the trunk's root (runs/top-cts-3).

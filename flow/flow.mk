@@ -49,7 +49,7 @@ SLICE_CTS_KEY := $(call slice_hash,echo $(SLICE_PLACE_KEY); \
 SLICE_GRT_KEY := $(call slice_hash,echo $(SLICE_CTS_KEY); \
   $(call slice_config_part,Routing,Finishing); cat $(SLICE_GRT_INPUTS))
 SLICE_ROUTE_KEY := $(call slice_hash,echo $(SLICE_GRT_KEY))
-SLICE_ECO_KEY := $(call slice_hash,echo $(SLICE_ROUTE_KEY); cat flow/scripts/eco.tcl flow/scripts/grt_incremental.tcl)
+SLICE_ECO_KEY := $(call slice_hash,echo $(SLICE_ROUTE_KEY) $(SLICE_ECO_REPAIR); cat flow/scripts/eco.tcl flow/scripts/grt_incremental.tcl)
 SLICE_FINAL_KEY := $(call slice_hash,echo $(SLICE_ECO_KEY); \
   $(call slice_config_part,Finishing,End))
 
@@ -89,8 +89,13 @@ slice-route: slice-grt
 
 # Timing ECO on the routed database: reads 5_3_fillcell.odb, the router's own result, and writes 5_route.odb,
 # which the finishing stage reads, so a rerun starts from the same routed database.
+# Repair is off (ECO_REPAIR=none): the stage extracts and reports both corners and writes the routed database
+# unchanged. After hold repair on a routed top, the detailed router counted 236,000 violations a tenth of the
+# way through its first pass, with or without the old guides of the untouched nets, while the same router on
+# the unchanged database found none (runs/eco-1).
+SLICE_ECO_REPAIR := none
 SLICE_ECO_STEP = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb
+  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR=$(SLICE_ECO_REPAIR)
 
 slice-eco: slice-route
 	$(call slice_stage,eco,$(SLICE_ECO_KEY),$(SLICE_ECO_STEP),$(SLICE_RESULTS)/5_route.odb,$(SLICE_DONT_USE))

@@ -158,9 +158,10 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 	touch $@
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
-# The top's setup misses are port-budget paths across the spine (runs/top-cts-3), which repair on the routed
-# database cannot close, so its ECO repairs hold only.
-TOP_ECO_REPAIR := hold
+# Repair is off (ECO_REPAIR=none), as at the slice (flow/flow.mk): the stage extracts, reports both corners and
+# writes the routed database unchanged, because the detailed route after a hold repair does not converge
+# (runs/eco-1).
+TOP_ECO_REPAIR := none
 $(TOP_STAMPS)/top-eco.key: TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)

@@ -3,7 +3,7 @@
 # ECO_IN (routed and filled) with ECO_SDC is timed at both corners on parasitics that OpenRCX extracts. If
 # setup or hold misses at either corner, the misses are repaired (setup first, hold with
 # the level's HOLD_SLACK_MARGIN), only new and resized cells are legalized, the nets whose pins they touch
-# lose their wires and are routed again by the incremental global route and the detailed router, and the
+# lose their wires and are routed again by the global and the detailed router, and the
 # fill goes back in. The result, or the routed database unchanged when nothing misses, is written to
 # ECO_OUT. As in each level's repair after its tree, hold repair may use the HB delay cells, which the
 # platform's dont-use list bars with every *xp* cell.
@@ -42,7 +42,7 @@ proc eco_report {report} {
   return [list $setup $hold]
 }
 
-# ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold)
+# ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold); none only reports
 set repair_kinds [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {setup hold}}]
 
 eco_extract
@@ -62,7 +62,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
@@ -118,7 +117,27 @@ dict for {name net} $nets {
   incr rerouted
 }
 puts "eco: [llength $changed] instances added, resized or moved; $rerouted nets routed again"
-global_route -end_incremental
+
+# Only the nets without wires get guides
+# The database keeps the guides of the main global route for every net. Given guides for all 36,000 nets of
+# the top beside their old wires, the detailed router routed them all again and counted 1.39 million
+# violations in its first pass (runs/top-route-3). So the nets that keep their wires lose their guides, and
+# a plain global route, which leaves nets with wires alone, guides only the nets that lost theirs.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "eco: guides cleared on $kept nets that keep their wires"
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -allow_congestion -verbose
 
 set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {

@@ -143,8 +143,14 @@ foreach side {w e} {
 }
 insert_branch $buffer_cell clk_htree_centre $centre_x $spine_y [get_pins {clk_htree_quarter_w/A clk_htree_quarter_e/A}]
 
-# The top's own registers hang off a branch of their own at the centre, which the clock tree step
-# later builds and balances to the slices' mean register arrival.
+# Top branches
+# The top's registers stand at the two ends of the spine: the distributor, the fill sequencer and the ring
+# controller in the west, the output collector in its fence in the east. With one branch at the centre the
+# builder spanned 330 um each way, one of its stages carried 203 ps along the collector, and the collector
+# was clocked up to 300 ps after the slices that feed it (runs/top-route-3). So the centre branch drives
+# one fixed buffer for each end on a wide wire, and the builder grows a tree under each of them. The
+# clock tree stage moves each end buffer to the middle of its registers once they are placed, and
+# balances each to the slices' mean register arrival.
 set top_loads {}
 foreach iterm [[$block findNet clk] getITerms] {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -153,7 +159,27 @@ foreach iterm [[$block findNet clk] getITerms] {
   }
 }
 insert_branch $buffer_cell clk_top_branch [expr {$centre_x + 3.0}] $spine_y $top_loads -load_pins_on_diff_nets
-[[[$block findInst clk_top_branch] findITerm Y] getNet] rename clk_top
+[[[$block findInst clk_top_branch] findITerm Y] getNet] rename clk_htree_top_net
+
+set west_loads {}
+set east_loads {}
+foreach iterm [[$block findNet clk_htree_top_net] getITerms] {
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+    continue
+  }
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[string match u_output_collector/* $name]} {
+    lappend east_loads [get_pins $name]
+  } else {
+    lappend west_loads [get_pins $name]
+  }
+}
+if {![llength $west_loads] || ![llength $east_loads]} {
+  error "top branches: [llength $west_loads] west and [llength $east_loads] east clock pins"
+}
+set core_box [$block getCoreArea]
+insert_branch $buffer_cell clk_top_west [expr {$centre_x / 2}] $spine_y $west_loads
+insert_branch $buffer_cell clk_top_east [expr {($centre_x + [micron [$core_box xMax]]) / 2}] $spine_y $east_loads
 
 # Trunk, from the centre back to the pin
 set downstream [get_pins {clk_htree_centre/A clk_top_branch/A}]
@@ -164,9 +190,9 @@ for {set segment 1} {$segment < $segments} {incr segment} {
 }
 insert_branch $buffer_cell clk_htree_root $root_x $spine_y $downstream
 
-# Repair and buffer removal leave the tree alone. The top branch's net stays free for the clock tree step.
+# Repair and buffer removal leave the tree alone. The end buffers' nets stay free for the clock tree step.
 foreach inst [$block getInsts] {
-  if {[string match clk_htree_* [$inst getName]] || [$inst getName] eq "clk_top_branch"} {
+  if {[string match clk_htree_* [$inst getName]] || [string match clk_top_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -38,6 +38,44 @@ proc mean {arrivals} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Mean arrival at the slow corner of the registers below one branch buffer, in ps
+proc branch_mean {branch_name clock} {
+  set block [ord::get_db_block]
+  set reached [dict create]
+  set nets [list [[[$block findInst $branch_name] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [dict exists $reached [string map {\\ ""} [$inst getName]]]} {
+        continue
+      }
+      # The database escapes brackets in names and the timer does not, so both are compared without escapes.
+      dict set reached [string map {\\ ""} [$inst getName]] 1
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    if {[dict exists $reached [get_full_name [$pin instance]]] && [dict exists $corners slow]} {
+      lappend times [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  if {![llength $times]} {
+    error "no $clock register below $branch_name"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
 # Branch balance
 # A top branch's registers aim at the slices' mean register arrival on the same clock, which is the mean
 # arrival at the slice pins plus the slice's own mean latency from its pin to its registers. Delay buffers
@@ -51,8 +89,11 @@ proc balance_branch {branch_name clock target window delay_cell} {
   set branch_x [expr {([$branch_box xMin] + [$branch_box xMax]) / 2.0 / $dbu}]
   set branch_y [expr {([$branch_box yMin] + [$branch_box yMax]) / 2.0 / $dbu}]
   set prefix [string map {_branch _delay} $branch_name]
+  if {$prefix eq $branch_name} {
+    set prefix ${branch_name}_delay
+  }
 
-  set top_mean [mean_clock_arrival $clock slow]
+  set top_mean [branch_mean $branch_name $clock]
   set top_mean_before $top_mean
   set delay_buffers 0
   while {$target - $top_mean > $window} {
@@ -74,7 +115,7 @@ proc balance_branch {branch_name clock target window delay_cell} {
     $inst rename $name
     [[$inst findITerm Y] getNet] rename $name
     estimate_parasitics -placement
-    set top_mean [mean_clock_arrival $clock slow]
+    set top_mean [branch_mean $branch_name $clock]
     puts [format "  %-18s top mean register arrival %6.1f ps" $name $top_mean]
   }
 
@@ -83,7 +124,7 @@ proc balance_branch {branch_name clock target window delay_cell} {
   # and the buffer next to the branch comes out while the mean is still late.
   detailed_placement
   estimate_parasitics -placement
-  set top_mean [mean_clock_arrival $clock slow]
+  set top_mean [branch_mean $branch_name $clock]
   puts [format "  %-18s top mean register arrival %6.1f ps" legalized $top_mean]
   while {$top_mean - $target > $window && $delay_buffers > 0} {
     set last [$block findInst ${prefix}_$delay_buffers]
@@ -98,7 +139,7 @@ proc balance_branch {branch_name clock target window delay_cell} {
     odb::dbInst_destroy $last
     odb::dbNet_destroy $output
     estimate_parasitics -placement
-    set top_mean [mean_clock_arrival $clock slow]
+    set top_mean [branch_mean $branch_name $clock]
     puts [format "  %-18s top mean register arrival %6.1f ps" "${prefix}_$delay_buffers out" $top_mean]
     incr delay_buffers -1
   }
@@ -114,7 +155,10 @@ proc balance_branch {branch_name clock target window delay_cell} {
 
 set window 10.0
 set target [expr {[mean [slow_arrivals u_slice_*/clk clk]] + $::env(TOP_SLICE_CLOCK_LATENCY)}]
-set delay_buffers [balance_branch clk_top_branch clk $target $window $::env(TOP_CLOCK_DELAY_CELL)]
+set delay_buffers {}
+foreach branch {clk_top_west clk_top_east} {
+  lappend delay_buffers [balance_branch $branch clk $target $window $::env(TOP_CLOCK_DELAY_CELL)]
+}
 set ring_target [expr {[mean [slow_arrivals u_slice_*/ring_clk ring_clk]] + $::env(TOP_SLICE_RING_LATENCY)}]
 set ring_delay_buffers [balance_branch ring_top_branch ring_clk $ring_target $window $::env(TOP_CLOCK_DELAY_CELL)]
 
@@ -177,7 +221,9 @@ puts $handle [format "slice latency, pin to registers   %6.1f" $::env(TOP_SLICE_
 puts $handle [format "top register target               %6.1f" $target]
 puts $handle [format "top mean register arrival         %6.1f" $top_mean]
 puts $handle [format "top mean, off its target          %6.1f   (window %.1f)" [expr {$top_mean - $target}] $window]
-puts $handle [format "top delay buffers at clk_top      %6d" $delay_buffers]
+foreach branch {clk_top_west clk_top_east} count $delay_buffers {
+  puts $handle [format "%-33s %6.1f   (%d delay buffers)" "$branch mean arrival" [branch_mean $branch clk] $count]
+}
 puts $handle ""
 puts $handle [format "ring latency, pin to registers    %6.1f" $::env(TOP_SLICE_RING_LATENCY)]
 puts $handle [format "top ring register target          %6.1f" $ring_target]

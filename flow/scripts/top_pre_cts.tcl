@@ -25,26 +25,62 @@ proc clock_nets_below {net} {
   return $found
 }
 
+# End buffers of the top branch
+# Each moves to the middle of the registers and clock gates that it drives, now that they are placed, so
+# that the builder starts from the centre of its sinks. The legalizer then puts it on a free site.
+set dbu [$block getDbUnitsPerMicron]
+foreach name {clk_top_west clk_top_east} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name is missing: the floorplan's H-tree script must run first"
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  set master [$inst getMaster]
+  set x [expr {round($sum_x / double($sinks)) - [$master getWidth] / 2}]
+  set y [expr {round($sum_y / double($sinks)) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  puts [format "%s: %d sinks, moved to (%.3f, %.3f)" $name $sinks [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+detailed_placement
+foreach name {clk_top_west clk_top_east} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
 # Nets to build
-# The H-tree and the ring_clk trunk are placed and fixed before the tree step, so the builder gets only the
-# nets below them: the top's branches clk_top and ring_top, and every gated net under either. Left out of
-# the list, a gated net would get no tree at all.
-set top_net [$block findNet clk_top]
-if {$top_net eq "NULL"} {
-  error "clk_top is missing: the floorplan's H-tree script must run first"
+# The H-tree, the top branch's end buffers and the ring_clk trunk are placed and fixed before the tree step,
+# so the builder gets only the nets below them: clk_top_west_net, clk_top_east_net and ring_top, and every
+# gated net under them. Left out of the list, a gated net would get no tree at all.
+set top_nets {}
+foreach name {clk_top_west_net clk_top_east_net} {
+  set top_net [$block findNet $name]
+  if {$top_net eq "NULL"} {
+    error "$name is missing: the floorplan's H-tree script must run first"
+  }
+  lappend top_nets {*}[clock_nets_below $top_net]
 }
 set ring_net [$block findNet ring_top]
 if {$ring_net eq "NULL"} {
   error "ring_top is missing: the placement's ring trunk script must run first"
 }
-set top_nets [clock_nets_below $top_net]
 set ring_nets [clock_nets_below $ring_net]
 foreach net [concat $top_nets $ring_nets] {
   if {[string match clk_htree_* $net] || [string match ring_trunk_* $net]} {
     error "clock net $net of a fixed trunk was reached from below it"
   }
 }
-puts "Clock tree nets: [llength $top_nets] under clk_top, [llength $ring_nets] under ring_top"
+puts "Clock tree nets: [llength $top_nets] under the top branch, [llength $ring_nets] under ring_top"
 
 # Builder arguments
 # CTS_ARGS replaces every other CTS_* setting of the flow, so the stock flags are given again here.
