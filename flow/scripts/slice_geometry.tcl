@@ -82,9 +82,11 @@ set north_strip [list $core_left $band_top $core_right $core_top]
 # router kept a fifth of its violations along the buffer (runs/slice-route-6). At the edge, with its pins
 # facing east, every net of the buffer leaves towards the decoder.
 set buffer_x $core_left
-# Its keep-out must not overlap bank 2's, since the row cutter then cuts the rows between them for the
-# buffer alone and leaves row ends on top of the bank (DPL-0033).
-set buffer_y [expr {ceil(($band_top + 4.0) / $m4_pitch - 1e-6) * $m4_pitch}]
+# A row that meets both the bank's keep-out and the buffer's is cut for the buffer alone, which left row
+# ends on top of bank 2 (DPL-0033) or cells in its keep-out. So one whole row stays between the two.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set clear_row [expr {$core_bottom + ceil(($band_top + 2.0 - $core_bottom) / $row_height - 1e-6) * $row_height}]
+set buffer_y [expr {ceil(($clear_row + $row_height + 2.0) / $m4_pitch - 1e-6) * $m4_pitch}]
 set buffer_orient MY
 set buffer_x [snap_pins_to_m3 $buffer_x $buffer_width $buffer_orient east]
 
