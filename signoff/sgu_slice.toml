@@ -28,6 +28,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; functional mode holds scan_en and test_mode low"
 
+[[allow]]
+what = "constant_output"
+names = ["fill_out_mask[3]"]
+reason = "a fill beat's mask shifts down by one at each hop (interface specification, fill chain), so its top bit leaves every slice as 0"
+
+# Counter snapshot for the register ring (rtl/common/sgu_snapshot.sv)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_snapshot.acknowledge", "u_snapshot.request"]
+reason = "toggle handshake between clk and ring_clk: each toggle passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.held"]
+to = ["u_snapshot.ring_value"]
+reason = "held changes only at the clk edge on which the acknowledge toggles, and ring_value loads it only when the synchronized acknowledge equals the request"
+
 # Port budgets of the slice, one set for all eight placements (derived in constraints/sgu_slice.sdc)
 [[timing.port]]
 name = "idx_*"
