@@ -167,7 +167,7 @@ check-utilization`` on the placed database of runs/slice-place-3).
 Regions
 ~~~~~~~
 
-The banks stand in four columns of two (84 um tall), paired so that their pin edges (M4, the left
+The banks stand in four columns of two (84.1 um tall, with two M4 pitches between the banks), paired so that their pin edges (M4, the left
 edge of the LEF) face two vertical logic channels. Nothing horizontal crosses the banks (M1 to M4 are
 blocked over them), so east-west nets use the north strip. The index buffer stays upright, because
 its M4 supply stripes must cross the slice's M5 straps, and stands at the foot of the strip against

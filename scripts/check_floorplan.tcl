@@ -166,7 +166,8 @@ if {$column_ok} {
     set low [tcl::mathfunc::min {*}[lmap inst $stack { [$inst getBBox] yMin }]]
     set high [tcl::mathfunc::max {*}[lmap inst $stack { [$inst getBBox] yMax }]]
     set band_top [expr {max($band_top, $high)}]
-    if {[llength $stack] != 2 || $orients ne $orient || [um [expr {$high - $low}]] > 84.01} {
+    # Two banks of 42 um and the 0.096 um gap between them
+    if {[llength $stack] != 2 || $orients ne $orient || [um [expr {$high - $low}]] > 84.1} {
       set column_ok 0
       append column_text ", column at [um $key] um holds [llength $stack] banks in $orients over [um [expr {$high - $low}]] um"
     }

@@ -69,7 +69,14 @@ lset column_x 3 [snap_pins_to_m3 [lindex $column_x 3] $bank_width [lindex $colum
 # half a pitch off, and the detailed router gave up on one of them (DRT-0255, runs/slice-route-2).
 set m4_pitch 0.048
 set bank_bottom [expr {ceil($core_bottom / $m4_pitch - 1e-6) * $m4_pitch}]
-set band_top [expr {$bank_bottom + 2 * $bank_height}]
+
+# Gap between the two banks of a column
+# The upper bank's lowest pin (rd_out[0]) lies 48 nm above its edge. Stacked flush, the lower bank's M4
+# obstruction ended 48 nm below that pin, and the detailed router was left with one M4 spacing violation
+# at each of the four columns (runs/slice-route-7). Two M4 pitches keep both banks on the track grid.
+set bank_gap [expr {2 * $m4_pitch}]
+set bank_pitch [expr {$bank_height + $bank_gap}]
+set band_top [expr {$bank_bottom + $bank_height + $bank_pitch}]
 
 # Logic channels between the facing pin edges, and the north strip
 set west_channel [list [expr {[lindex $column_x 0] + $bank_width}] $core_bottom [lindex $column_x 1] $band_top]

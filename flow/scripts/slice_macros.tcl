@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   }
   set column [expr {2 * ($bank / 4) + $bank % 2}]
   set row [expr {($bank / 2) % 2}]
-  place_macro_at $inst [lindex $column_x $column] [expr {$bank_bottom + $row * $bank_height}] [lindex $column_orient $column]
+  place_macro_at $inst [lindex $column_x $column] [expr {$bank_bottom + $row * $bank_pitch}] [lindex $column_orient $column]
   incr banks_placed
 }
 if {$banks_placed != 8} {
