@@ -258,3 +258,33 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after nine passes
      - 
      - top-route-3.rst
+   * - slice-route-7
+     - sgu_slice
+     - routed, finished, GDS; whole sign-off run (SIGNOFF FAIL)
+     - -36.0 after the tree; -711.8 extracted (one stray repair buffer)
+     - -334.4; -27,230 at SS in sign-off
+     - -21.5 at FF after the tree; -10.4 in sign-off
+     - none
+     - 4 after 64 passes (M4 spacing at the stacked banks)
+     - 7,696 um2 of cells, 51.0% of the free area
+     - slice-route-7.rst
+   * - top-cts-4
+     - sgu_top
+     - tree stage on a scratch copy with runs/slice-route-6's views
+     - -239.8 after the tree
+     - -68,773
+     - +9.9 at FF
+     - not run
+     - H-tree route clean
+     - 
+     - top-cts-4.rst
+   * - eco-1
+     - sgu_top
+     - ECO detailed route trials on runs/top-route-3's routed database
+     - 
+     - 
+     - 393 hold buffers inserted
+     - 
+     - about 236,000 at a tenth of the first pass in every trial with the repair, 0 without
+     - 
+     - eco-1.rst

@@ -9,25 +9,28 @@ built in ASAP7 for 1.125 GHz as eight placements of one hardened slice (`sgu_sli
 SRAMs) around a top (`sgu_top`) that holds the stream logic, the output collector, the register
 ring and the clock H-tree.
 
-![sgu_top routed](runs/img/sgu_top_route.png)
+![sgu_slice routed](runs/img/sgu_slice_route.png)
 
-*sgu_top after detailed routing (run top-route-2): the eight slice placements as their abstracts, the
-spine's wires on M2 to M5 and the branches over the slices on M6 (yellow) and M7 (red); the power
-grid is left out.*
+*sgu_slice after detailed routing (run slice-route-7): the bank columns and the index buffer (white, at
+the west edge of the north strip), M2 to M5 over the two logic channels and the strip.*
 
-This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The top routes
-with no violation on views of a slice after its tree (runs/top-route-2, runs/top-route-3). The slice's
-detailed route converges slowly, on a hot spot at the slice centre, and has not ended (runs/slice-route-6).
-The top misses hold by 134 ps at SS and FF on extracted parasitics, from one long stage of its own
-clock tree. GDS, the views of a routed slice, the whole sign-off run and flat timing are open.
+This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The slice now
+routes: with the index buffer at the west edge of the strip and the crossbar held between the channel
+mouths, global routing has no overflow and the detailed route ends with 4 violations, all from the
+stacked banks, which the geometry now spaces apart (runs/slice-route-7). Its GDS and first whole
+sign-off run exist (SIGNOFF FAIL, each failure listed in `signoff/pending`). The top's registers now
+hang off two end branches of the H-tree, balanced to the slices (runs/top-cts-4); its rebuild was in
+detailed routing at landing (runs/top-route-4). The post-route ECO repairs nothing yet (runs/eco-1).
 
 ## Targets and measured results
 
 Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come from the runs named,
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
-`3e5eda5` for top-route-3 (both rebuilt from an empty build folder), and from `d758eac` and `e27ab36` for the trial
-htree-route-1. The RTL of all of them is the frozen RTL. `signoff` runs below used `--only`, so they are no sign-off.
+`3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
+htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on `53fa37a`) and from `53fa37a`
+for top-cts-4 and top-route-4. The RTL of all of them is the frozen RTL. The slice's whole sign-off run was made on
+slice-route-7's database; other `signoff` runs used `--only`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -39,14 +42,14 @@ htree-route-1. The RTL of all of them is the frozen RTL. `signoff` runs below us
 | random 25% bitmaps, unit | reported | 62.74 a cycle | top bench `random_bitmaps` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 606/606, 261/261) | `--only lock,design,bench,mutants,coverage` at each level |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 29/30 and 17/20 | same |
-| slice setup, SS | met | -35.8 ps, TNS -76.4 ps after the tree, useful skew and repair | runs/slice-route-5 |
-| slice hold, FF | met | -17.0 ps, TNS -18.8 ps after the tree (hold repair at its 3% buffer limit) | runs/slice-route-5 |
+| slice setup, SS | met | -36.0 ps after the tree; -711.8 ps extracted after routing, from one stray repair buffer (below) | runs/slice-route-7, slice sign-off run |
+| slice hold, FF | met | -21.5 ps after the tree (hold repair at its 3% buffer limit); -10.4 ps in sign-off | runs/slice-route-7, slice sign-off run |
 | slice clock tree | 240 ps budget inside the slice | mean 368.4 ps before the useful skew, registers 346.8 to 414.8 ps at SS | runs/slice-route-5 |
-| slice global route | no overflow | 793 gcells kept for the detailed router | runs/slice-route-5 |
-| slice detailed route | no violation | 417 after fifteen passes (31,291 after the first), 60% of them in one 15 um tile at the centre; not ended | runs/slice-route-6 |
+| slice global route | no overflow | none (M2 56%, M3 59%, M4 35%, M5 22% used) | runs/slice-route-7 |
+| slice detailed route | no violation | 4 after 64 passes (25,274 after the first), M4 spacing at the stacked banks; sign-off's own routing check finds more (signoff/pending) | runs/slice-route-7 |
 | top detailed route | no violation | 0 after nine passes, no global overflow | runs/top-route-3 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
-| slice utilization | 48% | 45.3% placed (CI floorplan check), 51.2% after the tree and hold repair (`make check-utilization` on `4_cts.odb`) | runs/slice-route-6 |
+| slice utilization | 48% | 45.4% placed (CI floorplan check), 51.0% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-7 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
 | SLVT share | at most 32% of cells | slice 1.2% placed, top 23.8% in global placement | runs/slice-place-3, `make check-slvt` |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
@@ -55,10 +58,12 @@ htree-route-1. The RTL of all of them is the frozen RTL. `signoff` runs below us
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
 | insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
-| top setup and hold after its tree | met | setup -205.6 ps, TNS -62.3 ns (`rst_n` to the collector, `idx_tdest` to `fill_tready`); hold met at SS and FF (+9.6 ps) | runs/top-cts-3 |
+| top setup and hold after its tree | met | setup -244.0 ps, TNS -108.9 ns (`rst_n` to the collector, `idx_tdest` to the fill sequencer); hold +9.7 ps at FF, +10.0 ps at SS | runs/top-route-4 |
 | top setup and hold, routed, extracted | met | setup -312.6 ps; hold -134.0 ps at SS and FF into the collector's link FIFOs (ECO before repair) | runs/top-route-3 |
-| H-tree on M6 and M7 | M6 and M7, double width and spacing | routed databases: only the four row nets reach M6 and M7. Trial of the H-tree's own route with 0.16 um wires (0.064 um is not in the width table): nine of ten nets on M6 and M7, no violation | runs/top-route-2, runs/htree-route-1 |
-| flat timing, IR drop, hold buffers, DRC, LVS | see doc/plan.rst | not run on routed databases | |
+| H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
+| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (bench, coverage, mutants, gatesim, equiv, rtl, grid, ir, power, sdc, constrained, exceptions among them); routing, drc, lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; structure and crossings failed for want of entries, which now pass (`--only structure,crossings`) | slice sign-off run on slice-route-7 |
+| slice IR drop | 0.75% in the slice | 0.31% (2.16 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run |
+| flat timing, top IR drop, hold buffers, top DRC and LVS | see doc/plan.rst | not run on routed databases of both levels | |
 
 ## What is closed and what is open
 
@@ -79,6 +84,11 @@ Closed:
   after nine on a rebuild from an empty build folder, with no global overflow (runs/top-route-3).
 - Slice macro placement on the M4 and M3 track grids, which removed the detailed router's unroutable
   nets at the macro pins (runs/slice-route-4, runs/slice-route-5).
+- Slice routability: the index buffer against the west edge of the strip and the crossbar fenced
+  between the channel mouths took global routing from 793 overflowed gcells to none, and the detailed
+  route from over 400 violations without end to 4 (runs/slice-route-7).
+- The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
+  register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4).
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
   scan (`scripts/check_floorplan.tcl`, in CI), four-state reset simulation, scan shift
   simulation, utilization by region, channels, insertion delay and skew across the levels,
@@ -87,32 +97,31 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice routing: with every macro pin on an M3 track (runs/slice-route-5) the detailed route
-  converges, but slowly: 417 violations after fifteen passes, each later pass slower than the last
-  (runs/slice-route-6). Six in ten of them lie in one 15 um tile at the slice centre, where the banks'
-  read data meets the crossbar, and most of the rest at the index buffer's pins, the same places
-  where global routing keeps its overflow. The centre needs more routing room and a new placement.
-  The ECO stage, GDS and the views of a routed slice follow.
-- Slice timing: -35.8 ps of setup and -17.0 ps of hold after the tree (runs/slice-route-5 and -6), for
-  the routed database's ECO stage.
-- Slice utilization after the tree is 51.2% against 48% (runs/slice-route-6): the tree, hold cells
-  and repair add more cell area than the 4% the outline allowed.
+- Slice routing: the last 4 detailed-route violations come from the banks of a column standing
+  flush, with the upper bank's lowest pin 48 nm above the lower bank's obstruction. The geometry now
+  leaves 0.096 um between them and keeps a whole row between bank 2's keep-out and the index
+  buffer's (the routed run put nine cells 0.16 um inside that keep-out); neither is routed yet.
+  Sign-off's own routing check and the DRC deck find thousands of M2 to M4 minimum-area and
+  corner-spacing errors in the routed slice, and two short M2 wires are lost when the DEF is
+  streamed to GDS; the cause is not found (signoff/pending).
+- Slice timing: -36.0 ps of setup and -21.5 ps of hold after the tree. On the routed slice one
+  repair buffer of channel 1 stood in the west channel, 40 um from its loads across the banks, which
+  gives -711.8 ps of setup and the slew failures; nothing in the flow yet keeps a channel's repair
+  buffers in its channel.
+- Post-route ECO: after a hold repair on a routed database the detailed router counts over 200,000
+  violations in its first pass, while the same router on the unchanged database finds none
+  (runs/eco-1). Until that is understood the ECO stage of both levels only reports.
+- Slice utilization: 51.0% routed against 48%; the tree, hold cells and repair add 5.6 points where
+  the outline allowed 4.
 - Insertion delay: 737.7 ps against 595 ps. The H-tree takes 335.7 ps against 330 ps, and the slice's
   tree about 402 ps against 240 ps.
-- Top timing: setup -312.6 ps and hold -134.0 ps (at SS and at FF) on extracted parasitics after
-  routing (runs/top-route-3). One stage of the top's own tree, a buffer at x = 445 um driving 13
-  loads over 215 um of the spine, carries 203 ps at FF, so the collector's gated registers are clocked
-  about 300 ps after the slices' registers that feed them. A tree built with the clock wires costed
-  as M4 did not narrow the spread. The collector needs its own branch from the H-tree at the east end
-  of the spine. The setup misses are `rst_n` through the collector's port reset and `idx_tdest` to
-  `fill_tready` (runs/top-cts-3). The top's hold ECO: see the run record; GDS waits for the slice.
-- H-tree: routed databases so far put only the four row nets on M6 and M7, with a 0.064 um wire that
-  the M6 and M7 width table does not allow. `flow/scripts/top_htree_route.tcl` now routes the H-tree
-  alone at the end of the tree stage with 0.16 um wires; in its trial nine of ten nets ran on M6 and
-  M7 with no violation and one trunk net went to M4 (runs/htree-route-1). It is not yet in a rebuild.
-- Whole sign-off in both modes at both levels (`make signoff`), flat timing, IR drop, and the own
-  checks on routed databases; the remaining mutant survivors, each listed with its reason in
-  runs/bench-2.rst.
+- Top timing: setup -244.0 ps after the tree, `rst_n` from the west pin through the collector's port
+  reset across about 500 um of spine, and `idx_tdest` into the fill sequencer's counters and
+  `fill_tready`. Both need an RTL change (an extra register stage and its proof), which is not made.
+  Hold on extracted parasitics with the new end branches waits for runs/top-route-4.
+- The top's GDS, its whole sign-off run, flat timing across both levels, and the own checks on routed
+  databases of both levels; scan shift simulation on the routed netlists; the remaining mutant
+  survivors, each listed with its reason in runs/bench-2.rst.
 - `signoff/pending` lists the open items by key.
 
 ## Use
@@ -126,8 +135,8 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | `bash .ci/run` | the test command: `make ci` (below), from an empty build folder |
 | `make ci` | lock, model test, slice and top function checks with mutants and coverage, slice flow through placement, floorplan check and its failing case, early sign-off of both levels |
 | `make model` | Murphi models (outside CI) |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` repairs timing on the routed database |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs hold only) |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` extracts and reports timing on the routed database (its repair is off, runs/eco-1) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO stage only reports, as the slice's) |
 | `make slice-image-route`, `top-image` | layout pictures of the routed levels |
 | `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own |
 | `make own-checks` | reset and scan simulations and the physical checks on the final databases |
