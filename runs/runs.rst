@@ -288,3 +288,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - about 236,000 at a tenth of the first pass in every trial with the repair, 0 without
      - 
      - eco-1.rst
+   * - top-route-4
+     - sgu_top
+     - rebuilt from synthesis; detailed route in its second pass at landing
+     - -244.0 after the tree
+     - -108,927
+     - +9.7 at FF, +10.0 at SS after the tree
+     - 13 gcells kept (M4 8, M6 5)
+     - 27,996 after the first pass
+     - 
+     - top-route-4.rst
