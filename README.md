@@ -51,9 +51,10 @@ slice-route-7's database; other `signoff` runs used `--only`.
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
 | slice utilization | 48% | 45.4% placed (CI floorplan check), 51.0% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-7 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
-| SLVT share | at most 32% of cells | slice 1.2% placed, top 23.8% in global placement | runs/slice-place-3, `make check-slvt` |
+| SLVT share | at most 32% of cells | slice 2.9% routed (1,886 of 65,140 cells), top 23.8% in global placement | runs/slice-route-7 (`make pd-slvt-slice` on `6_final.odb`), runs/slice-place-3 |
+| hold buffers | under 10% of cell area per level | slice 3.24% routed (249.3 of 7,696.1 um2, 2,407 HB4xp67 and 50 BUFx2); top not measured routed | runs/slice-route-7 (`make pd-hold-buffers-slice`) |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
-| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain on placed netlists | `make scan-sim-slice`, `make scan-sim-top` |
+| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist (runs/slice-route-7), top on placed netlists | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
