@@ -77,3 +77,58 @@ A one-row overlap of the two keep-outs (bank 2 and the buffer) also put nine cel
 bank 2's keep-out in this placement, which the CI floorplan check (``macros/halo``) fails. The
 geometry now keeps a whole row between the two keep-outs (commit ``43367cc``); a rebuild of that
 placement passes the check and its global route has no overflow either (777 s).
+
+Finishing and sign-off
+----------------------
+
+The ECO stage ran as a report (``ECO_REPAIR=none``, runs/eco-1), then finishing and the GDS
+(``make -C $FLOW_HOME ... do-finish do-gds``, run by hand because the floorplan scripts had moved on
+to ``43367cc``). Extracted timing from the ECO report: setup -711.8 ps, hold -25.1 ps.
+
+The worst setup path runs through one repair buffer of channel 1 (``place17652``, BUFx10) that the
+legalizer put at x = 80.6 um in the west channel, 40 um from its 77 loads in the east channel, so
+the net goes up, across the strip and down again (351 ps in the buffer, 689 ps in the next gate).
+Global placement creates the buffer over the banks, outside every fence, and the legalizer takes
+the nearest free site, which lies west of column 1. A rebuild of the placement put the same buffer
+in the same place. ``slice_fence_release.tcl`` now moves every cell named under a fenced unit into
+its fence before the fences are released (135 cells in that rebuild, this buffer among them, which
+then lands at x = 119.1 um).
+
+``signoff run signoff/sgu_slice.toml`` on this database, 26 minutes: SIGNOFF FAIL with 20 checks
+passed. The failures and what was done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - status
+   * - structure
+     - ``fill_out_mask[3]`` is a constant output
+     - listed under ``[[allow]]`` (the hop shifts the mask down); passes with ``--only``
+   * - crossings
+     - 98 crossings of the counter snapshot unlisted
+     - listed as synchroniser and qualified schemes; passes with ``--only``
+   * - routing
+     - minimum area (M2 14,057, M3 1,112) and corner spacing (M2 1,079, M3 6,499, M4 1,595), plus the 4 bank-edge spacings
+     - open: the flow's router reports 4
+   * - drc
+     - M2.S.6 333, M3.S.6 1,745, V1.M2.EN.2 13,748, V1.S.3 7 on 48 of 240 windows; 2 M2 wires missing from the GDS
+     - open
+   * - lvs
+     - the same 2 M2 wires missing from the GDS
+     - open
+   * - slack
+     - setup -711.8 ps SS (611 endpoints), hold -10.4 ps FF
+     - open, stray buffer fixed in the flow
+   * - clocks, electrical
+     - clock slew 99.7 ps at TT against 60 ps (17 pins); data slew from the stray buffer; ``scan_out`` without port buffers
+     - open
+   * - record
+     - no row in ``runs/signoff.csv``
+     - open until the slice passes
+
+Passed among others: bench, coverage, mutants, gatesim, equiv, rtl, placement, grid, macros,
+power (72.1 mW, 53.1 mW of it the SRAMs' estimate), IR drop (0.31%), sdc, constrained, exceptions,
+corners and parasitics. The scan shift simulation passes all 8 chains on this netlist, hold buffers
+are 3.24% of the cell area and SLVT cells 2.9% of the cells.

@@ -107,8 +107,9 @@ Open, with the cause where it is known:
   streamed to GDS; the cause is not found (signoff/pending).
 - Slice timing: -36.0 ps of setup and -21.5 ps of hold after the tree. On the routed slice one
   repair buffer of channel 1 stood in the west channel, 40 um from its loads across the banks, which
-  gives -711.8 ps of setup and the slew failures; nothing in the flow yet keeps a channel's repair
-  buffers in its channel.
+  gives -711.8 ps of setup and the slew failures. The fence release now moves every cell of a fenced
+  unit into its fence first (a rebuilt placement has no channel 1 cell outside the east channel and
+  passes the floorplan check); it is not yet routed.
 - Post-route ECO: after a hold repair on a routed database the detailed router counts over 200,000
   violations in its first pass, while the same router on the unchanged database finds none
   (runs/eco-1). Until that is understood the ECO stage of both levels only reports.
