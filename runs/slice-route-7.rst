@@ -82,8 +82,8 @@ Finishing and sign-off
 ----------------------
 
 The ECO stage ran as a report (``ECO_REPAIR=none``, runs/eco-1), then finishing and the GDS
-(``make -C $FLOW_HOME ... do-finish do-gds``, run by hand because the floorplan scripts had moved on
-to ``43367cc``). Extracted timing from the ECO report: setup -711.8 ps, hold -25.1 ps.
+(``make -C $FLOW_HOME ... do-finish do-gds``, called directly rather than through the stage keys,
+because the floorplan scripts had moved on to ``43367cc``). Extracted timing from the ECO report: setup -711.8 ps, hold -25.1 ps.
 
 The worst setup path runs through one repair buffer of channel 1 (``place17652``, BUFx10) that the
 legalizer put at x = 80.6 um in the west channel, 40 um from its 77 loads in the east channel, so
