@@ -28,16 +28,21 @@ for the cause on a scratch copy of that routed database (``5_3_fillcell.odb``), 
      - no repair: fillers removed and the detailed router run on the routed database
      - 
      - 0
+   * - E
+     - C with hold repair capped at 0.01% (101 buffers, 155 nets routed again)
+     - 2,565
+     - 253,626
 
 The database keeps the main global route's guides for every net, so in B the router still read
 guides for all of them. Clearing those guides (C) left only the 5,764 changed nets guided, and the
-count did not move. The router itself reads a routed database cleanly (D). So the violations come
-with the repair's changes (393 buffers and 2,887 resized or moved cells in the legalized spots of the
-removed fillers), not with the guides, and the cause is still open. Its warnings name only new
-hold-buffer nets (``marker bloat 4x width but could not find two grids``). C was stopped at 10%.
+count did not move. The router itself reads a routed database cleanly (D). With a repair fifty times
+smaller (E) the count stayed the same, so it does not come from the changed nets themselves: once
+any net needs routing, the first pass counts violations across the whole design. The cause is still
+open. Its warnings name only new
+hold-buffer nets (``marker bloat 4x width but could not find two grids``). C and E were stopped at 10%.
 
 Result: ``eco.tcl`` now runs a plain global route with the untouched nets' guides cleared (C). Until
 the cause is found, both levels run their ECO stage with ``ECO_REPAIR=none``: it extracts, reports
 setup and hold at both corners and writes the routed database unchanged, so the misses stand in
-``signoff/pending``. Not tried: a repair limited to a few buffers, to see whether the count follows
-the size of the change, and destroying every wire and routing again from the guides.
+``signoff/pending``. Not tried: destroying every wire and routing again from the guides, and letting the first pass run
+to its end to see whether the later passes clear the count.
