@@ -51,7 +51,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard $(CURDIR)/rtl/common/*.sv $(CURDIR)/rtl/top
 TOP_FLOORPLAN_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, \
   top_die_area.tcl top_floorplan.tcl top_pdn.tcl top_htree.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pins.tcl top_place.tcl top_ring_trunk.tcl top_collector_fence.tcl \
-  top_scan_stitch.tcl top_port_buffers.tcl top_fence_release.tcl)
+  top_scan_stitch.tcl scan_port_buffer.tcl top_port_buffers.tcl top_fence_release.tcl)
 # The view source is not a setting: the views' content enters the keys of synthesis (abstract and ports) and of
 # the clock tree (timing models), so a new source reruns only what its views change.
 TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE)

@@ -4,6 +4,7 @@
 # the east half, so it starts and ends near its pins on the north edge. SDFH has only QN, so every stage
 # inverts, and the shift test allows for it.
 
+source [file join [file dirname [info script]] scan_port_buffer.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_chains 7
@@ -159,7 +160,7 @@ foreach order $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $out_port connect $previous_net
+  scan_port_buffer $block $out_port $previous_net
 
   utl::info FLW 933 "scan chain $chain: [llength $order] flops, first [[lindex $order 0] getName], last [[lindex $order end] getName]"
   incr chain

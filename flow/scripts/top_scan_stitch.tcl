@@ -1,6 +1,7 @@
 # Scan chains of the top's own flops, stitched by location after global placement
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_port_buffer.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set max_chain_length 800
 set band_height [expr {round(2.7 * $dbu)}]
@@ -130,6 +131,6 @@ dict for {bit order} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $port connect $previous
+  scan_port_buffer $block $port $previous
   utl::info FLW 943 "top scan chain $bit: [llength $order] flops from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
