@@ -8,6 +8,14 @@
 # ECO_OUT. As in each level's repair after its tree, hold repair may use the HB delay cells, which the
 # platform's dont-use list bars with every *xp* cell.
 # Reports: $REPORTS_DIR/5_4_eco_before.rpt and 5_4_eco_after.rpt.
+#
+# OpenRCX's extract_parasitics drops the routed wires' patches (the detailed router's min-area and
+# end-of-line fills) from the database in memory. Every database that this stage writes is therefore
+# written before any extraction in its session: the unchanged copy first, and after a repair the
+# rerouted database before the closing extraction. A repair runs in a second session that reads the
+# first session's SPEF (ECO_SPEF) instead of extracting, so the router starts from the full wiring.
+# Without this, the rerouted database lost every patch and the router's first pass met about 236,000
+# violations whatever the size of the repair (runs/eco-1).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_SDC)
@@ -45,15 +53,31 @@ proc eco_report {report} {
 # ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold); none only reports
 set repair_kinds [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {setup hold}}]
 
-eco_extract
-lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
-set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
-set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
-if {!$repair_setup && !$repair_hold} {
-  puts "eco: no miss of a kind in ECO_REPAIR ($repair_kinds); written unchanged"
+if {![env_var_exists_and_non_empty ECO_SPEF]} {
+  # First session: the unchanged database, then extraction and the report that decides on a repair
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  eco_extract
+  lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
+  set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
+  set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+  if {!$repair_setup && !$repair_hold} {
+    puts "eco: no miss of a kind in ECO_REPAIR ($repair_kinds); written unchanged"
+    exit
+  }
+  puts "eco: repair in a second session on the unextracted database"
+  set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
+  exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   exit
 }
+
+# Second session: the first session's parasitics, without extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
+set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
 
 # Placement before repair: master and origin of every instance, and the status to restore
 set before [dict create]
@@ -151,6 +175,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
 eco_extract
 eco_report $::env(REPORTS_DIR)/5_4_eco_after.rpt
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
