@@ -1,0 +1,88 @@
+# Local drivers for clock sinks far from their tree buffer
+# The tree builder hangs a sink that fits no cluster on a branch point of the tree. The index port's credit
+# register at the north edge hung so from a level-3 buffer 68 um away, and its clock slew came to 99.7 ps at
+# TT against 60 (slice whole sign-off run on slice-route-7). Each clock net's sinks that lie more than
+# far_distance from its driver, grouped by distance, get a buffer of their own at their centroid.
+set far_distance 30.0
+set group_distance 15.0
+set far_cell BUFx4_ASAP7_75t_L
+
+proc far_iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set block [ord::get_db_block]
+set far_count 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|CKBUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [far_iterm_xy $driver] dx dy
+  set sta_pins [dict create]
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    # Only register and macro clock pins: a far tree buffer is the builder's own trunk
+    if {[regexp {^(BUF|CKBUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [far_iterm_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_distance} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  # Greedy groups: each group is the far sinks within group_distance of its first member
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first fx fy
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= $group_distance} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach item $group {
+      lassign $item iterm x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      if {![dict exists $sta_pins $iterm]} {
+        utl::error FLW 977 "clock far sinks: no timing pin for [[$iterm getInst] getName] on [$net getName]"
+      }
+      lappend pins [dict get $sta_pins $iterm]
+    }
+    set n [llength $group]
+    set name clk_far_${far_count}
+    insert_buffer -buffer_cell $far_cell -load_pins $pins -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+      -buffer_name $name -net_name $name
+    utl::info FLW 975 [format "clock far sinks: %d sinks of %s at (%.1f, %.1f), %.1f um from the driver, get %s" \
+      $n [$net getName] [expr {$sx / $n}] [expr {$sy / $n}] [expr {abs($sx / $n - $dx) + abs($sy / $n - $dy)}] $name]
+    incr far_count
+  }
+}
+utl::info FLW 976 "clock far sinks: $far_count buffers"
