@@ -38,11 +38,9 @@ proc mean {arrivals} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Mean arrival at the slow corner of the registers below one branch buffer, in ps
-proc branch_mean {branch_name clock} {
-  set block [ord::get_db_block]
+# Slow-corner arrivals, in ps, of the registers reached from the given nets through buffers and gates
+proc arrivals_below {nets clock} {
   set reached [dict create]
-  set nets [list [[[$block findInst $branch_name] findITerm Y] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -70,10 +68,105 @@ proc branch_mean {branch_name clock} {
       lappend times [sta::time_sta_ui [dict get $corners slow]]
     }
   }
+  return $times
+}
+
+# Mean arrival at the slow corner of the registers below one branch buffer, in ps
+proc branch_mean {branch_name clock} {
+  set block [ord::get_db_block]
+  set times [arrivals_below [list [[[$block findInst $branch_name] findITerm Y] getNet]] $clock]
   if {![llength $times]} {
     error "no $clock register below $branch_name"
   }
   return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+# Subtree levelling
+# The builder gets the nets below each end buffer, and under such a list it does not balance gated subtrees
+# against free ones: under clk_top_east the free registers came 185 ps before the registers behind the
+# spare-word clock gates (runs/top-route-4), and the port budgets, which count from a register near the mean,
+# lost that much on the reset and index inputs. Each subtree that hangs on the end buffer's own net gets
+# delay buffers in front of it, one at a time, until its registers' mean is within the window of the latest
+# subtree's. The branch balance that follows then moves all of them to the target together.
+proc level_subtrees {branch_name clock window delay_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branch [$block findInst $branch_name]
+  set children {}
+  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $branch} {
+      lappend children $iterm
+    }
+  }
+  # A child stands for the registers below its pin: those behind its cell, or the register itself.
+  proc child_times {iterm clock} {
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set nets [list [$iterm getNet]]
+      set times {}
+      lassign [::clock_arrival::measure $clock] name pins means
+      dict for {pin corners} $pins {
+        if {[get_full_name [$pin instance]] eq [string map {\\ ""} [$inst getName]] && [dict exists $corners slow]} {
+          lappend times [sta::time_sta_ui [dict get $corners slow]]
+        }
+      }
+      return $times
+    }
+    set nets {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+    return [arrivals_below $nets $clock]
+  }
+  set added 0
+  for {set round 0} {$round < 40} {incr round} {
+    set means {}
+    foreach iterm $children {
+      set times [child_times $iterm $clock]
+      lappend means [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / double([llength $times]) : ""}]
+    }
+    set known [lsearch -all -inline -not -exact $means ""]
+    if {![llength $known]} {
+      break
+    }
+    set latest [tcl::mathfunc::max {*}$known]
+    set early {}
+    foreach iterm $children mean $means {
+      if {$mean ne "" && $latest - $mean > $window} {
+        lappend early $iterm
+      }
+    }
+    if {$round == 0} {
+      puts [format "%s subtrees: %s ps" $branch_name [join [lmap m $means {expr {$m eq "" ? "-" : [format %.1f $m]}}] " "]]
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach iterm $early {
+      set name ${branch_name}_level_$added
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst rename $name
+      [[$inst findITerm Y] getNet] rename $name
+      $inst setDoNotTouch 1
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  set final {}
+  foreach iterm $children {
+    set times [child_times $iterm $clock]
+    lappend final [expr {[llength $times] ? [format %.1f [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]] : "-"}]
+  }
+  puts [format "%s subtrees after %d level buffers: %s ps" $branch_name $added [join $final " "]]
+  return $added
 }
 
 # Branch balance
@@ -156,6 +249,12 @@ proc balance_branch {branch_name clock target window delay_cell} {
 set window 10.0
 set target [expr {[mean [slow_arrivals u_slice_*/clk clk]] + $::env(TOP_SLICE_CLOCK_LATENCY)}]
 set delay_buffers {}
+set level_buffers {}
+foreach branch {clk_top_west clk_top_east} {
+  lappend level_buffers [level_subtrees $branch clk $window $::env(TOP_CLOCK_DELAY_CELL)]
+}
+detailed_placement
+estimate_parasitics -placement
 foreach branch {clk_top_west clk_top_east} {
   lappend delay_buffers [balance_branch $branch clk $target $window $::env(TOP_CLOCK_DELAY_CELL)]
 }
@@ -221,8 +320,8 @@ puts $handle [format "slice latency, pin to registers   %6.1f" $::env(TOP_SLICE_
 puts $handle [format "top register target               %6.1f" $target]
 puts $handle [format "top mean register arrival         %6.1f" $top_mean]
 puts $handle [format "top mean, off its target          %6.1f   (window %.1f)" [expr {$top_mean - $target}] $window]
-foreach branch {clk_top_west clk_top_east} count $delay_buffers {
-  puts $handle [format "%-33s %6.1f   (%d delay buffers)" "$branch mean arrival" [branch_mean $branch clk] $count]
+foreach branch {clk_top_west clk_top_east} count $delay_buffers levels $level_buffers {
+  puts $handle [format "%-33s %6.1f   (%d delay buffers, %d level buffers)" "$branch mean arrival" [branch_mean $branch clk] $count $levels]
 }
 puts $handle ""
 puts $handle [format "ring latency, pin to registers    %6.1f" $::env(TOP_SLICE_RING_LATENCY)]
