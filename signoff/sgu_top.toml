@@ -29,6 +29,18 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Clock domain crossings between clk and ring_clk inside the ring controller
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_controller.u_busy_snapshot.acknowledge", "u_ring_controller.u_busy_snapshot.request", "u_ring_controller.control_enable"]
+reason = "toggle handshake of the busy snapshot between clk and ring_clk, and CONTROL.enable into clk: each passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_controller.u_busy_snapshot.held"]
+to = ["u_ring_controller.u_busy_snapshot.ring_value"]
+reason = "held changes only at the clk edge on which the acknowledge toggles, and ring_value loads it only when the synchronized acknowledge equals the request"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
