@@ -158,10 +158,10 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 	touch $@
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
-# Repair is off (ECO_REPAIR=none), as at the slice (flow/flow.mk): the stage extracts, reports both corners and
-# writes the routed database unchanged, because the detailed route after a hold repair does not converge
-# (runs/eco-1).
-TOP_ECO_REPAIR := none
+# The first session extracts, reports both corners and writes the routed database unchanged; a hold miss is
+# repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup is left to the report: the
+# top's setup misses are on port paths that repair cannot mend.
+TOP_ECO_REPAIR := hold
 $(TOP_STAMPS)/top-eco.key: TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
@@ -169,6 +169,11 @@ $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 $(TOP_STAMPS)/top-eco.done: $(TOP_STAMPS)/top-eco.key
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR=$(TOP_ECO_REPAIR)
+	if [ -f $(TOP_RESULTS)/5_4_eco.repair ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair \
+	    ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	    ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef; \
+	fi
 	touch $@
 
 # The GDS merge takes the routed slice, so this stage stops on its key while the slice has no 6_final.gds.

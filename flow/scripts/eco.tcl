@@ -13,7 +13,8 @@
 # end-of-line fills) from the database in memory. Every database that this stage writes is therefore
 # written before any extraction in its session: the unchanged copy first, and after a repair the
 # rerouted database before the closing extraction. A repair runs in a second session that reads the
-# first session's SPEF (ECO_SPEF) instead of extracting, so the router starts from the full wiring.
+# first session's SPEF (ECO_SPEF) instead of extracting, so the router starts from the full wiring. The
+# first session asks for it by writing $RESULTS_DIR/5_4_eco.repair.
 # Without this, the rerouted database lost every patch and the router's first pass met about 236,000
 # violations whatever the size of the repair (runs/eco-1).
 
@@ -60,13 +61,18 @@ if {![env_var_exists_and_non_empty ECO_SPEF]} {
   lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
   set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
   set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+  # The stage's make rule runs the second session when this file exists, after this one has ended and
+  # freed its memory (about 20 GB at the slice while both were loaded).
+  set request $::env(RESULTS_DIR)/5_4_eco.repair
+  file delete $request
   if {!$repair_setup && !$repair_hold} {
     puts "eco: no miss of a kind in ECO_REPAIR ($repair_kinds); written unchanged"
     exit
   }
-  puts "eco: repair in a second session on the unextracted database"
-  set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
-  exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  set handle [open $request w]
+  puts $handle [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+  close $handle
+  puts "eco: repair requested for a second session on the unextracted database ($request)"
   exit
 }
 
