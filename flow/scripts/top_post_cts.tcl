@@ -155,7 +155,6 @@ proc level_subtrees {branch_name clock window delay_cell} {
       set inst [$block findInst [get_full_name $buffer]]
       $inst rename $name
       [[$inst findITerm Y] getNet] rename $name
-      $inst setDoNotTouch 1
       incr added
     }
     estimate_parasitics -placement
@@ -257,6 +256,13 @@ detailed_placement
 estimate_parasitics -placement
 foreach branch {clk_top_west clk_top_east} {
   lappend delay_buffers [balance_branch $branch clk $target $window $::env(TOP_CLOCK_DELAY_CELL)]
+}
+# Repair leaves the level buffers alone too. They are marked only now, since the branch balance inserts its
+# chain before them and a dont_touch load takes no new buffer (RSZ-3006).
+foreach branch {clk_top_west clk_top_east} count $level_buffers {
+  for {set index 0} {$index < $count} {incr index} {
+    [[ord::get_db_block] findInst ${branch}_level_$index] setDoNotTouch 1
+  }
 }
 set ring_target [expr {[mean [slow_arrivals u_slice_*/ring_clk ring_clk]] + $::env(TOP_SLICE_RING_LATENCY)}]
 set ring_delay_buffers [balance_branch ring_top_branch ring_clk $ring_target $window $::env(TOP_CLOCK_DELAY_CELL)]
