@@ -96,10 +96,10 @@ slice-route: slice-grt
 # 236,000 before (runs/eco-1).
 SLICE_ECO_REPAIR := setup hold
 SLICE_ECO_STEP = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR=$(SLICE_ECO_REPAIR) && \
+  ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR='$(SLICE_ECO_REPAIR)' && \
   if [ -f $(SLICE_RESULTS)/5_4_eco.repair ]; then \
     $(SLICE_ORFS) DONT_USE_CELLS='$(SLICE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair \
-      ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR=$(SLICE_ECO_REPAIR) \
+      ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR='$(SLICE_ECO_REPAIR)' \
       ECO_SPEF=$(SLICE_RESULTS)/5_4_eco.spef; \
   fi
 

@@ -2,13 +2,13 @@
 # The tree builder hangs a sink that fits no cluster on a branch point of the tree. The index port's credit
 # register at the north edge hung so from a level-3 buffer 68 um away, and its clock slew came to 99.7 ps at
 # TT against 60 (slice whole sign-off run on slice-route-7). Each clock net's sinks that lie more than
-# far_distance from its driver, grouped by distance, get a buffer of their own at their centroid.
+# far_distance from its driver, grouped by distance, get a buffer of their own at their pins' centroid.
 set far_distance 30.0
 set group_distance 15.0
 set far_cell BUFx4_ASAP7_75t_L
 
 proc far_iterm_xy {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -41,8 +41,11 @@ foreach net $clock_nets {
     if {$iterm eq $driver || ![$iterm isInputSignal]} {
       continue
     }
-    # Only register and macro clock pins: a far tree buffer is the builder's own trunk
-    if {[regexp {^(BUF|CKBUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    # Only standard-cell registers: a far tree buffer is the builder's own trunk, and an SRAM's clock pin
+    # hangs on a delay chain of its own. Placed at the SRAM's centre, such a buffer was legalized 20 um
+    # from the pin, and bank 1's clock arrived 537 ps after the clk pin at FF (hold -258 ps, runs/slice-route-8).
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|CKBUF|INV|CKINV|ICG|HB)} [$master getName]]} {
       continue
     }
     lassign [far_iterm_xy $iterm] x y
