@@ -90,11 +90,12 @@ slice-route: slice-grt
 # Timing ECO on the routed database: reads 5_3_fillcell.odb, the router's own result, and writes 5_route.odb,
 # which the finishing stage reads, so a rerun starts from the same routed database.
 # The first session extracts, reports both corners and writes the routed database unchanged; when setup or
-# hold misses, a second session repairs them from that extraction and routes the changed nets again. With the
+# hold misses, or a slew or capacitance limit, a second session repairs them from that extraction and routes
+# the changed nets again. With the
 # patches kept (flow/scripts/eco.tcl), a hold repair of 262 buffers on a routed slice routed to 2,616
 # violations after the first pass and 247 after the second (runs/eco-2), where the same repair had met about
 # 236,000 before (runs/eco-1).
-SLICE_ECO_REPAIR := setup hold
+SLICE_ECO_REPAIR := design setup hold
 SLICE_ECO_STEP = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   ECO_IN=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb ECO_REPAIR='$(SLICE_ECO_REPAIR)' && \
   if [ -f $(SLICE_RESULTS)/5_4_eco.repair ]; then \

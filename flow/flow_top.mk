@@ -158,10 +158,10 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 	touch $@
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
-# The first session extracts, reports both corners and writes the routed database unchanged; a hold miss is
-# repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup is left to the report: the
+# The first session extracts, reports both corners and writes the routed database unchanged; a hold miss or a
+# slew or capacitance violation is repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup is left to the report: the
 # top's setup misses are on port paths that repair cannot mend.
-TOP_ECO_REPAIR := hold
+TOP_ECO_REPAIR := design hold
 $(TOP_STAMPS)/top-eco.key: TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)

@@ -51,7 +51,9 @@ proc eco_report {report} {
   return [list $setup $hold]
 }
 
-# ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold); none only reports
+# ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold); none only reports. design
+# repairs slew and capacitance on the extracted wires (repair_design), ahead of timing: routed detours put
+# 192 pins over the 320 ps slew limit at SS on a slice whose placement had none (runs/slice-route-8).
 set repair_kinds [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {setup hold}}]
 
 if {![env_var_exists_and_non_empty ECO_SPEF]} {
@@ -61,11 +63,14 @@ if {![env_var_exists_and_non_empty ECO_SPEF]} {
   lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
   set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
   set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $electrical slew and capacitance violations"
+  set repair_electrical [expr {$electrical > 0 && "design" in $repair_kinds}]
   # The stage's make rule runs the second session when this file exists, after this one has ended and
   # freed its memory (about 20 GB at the slice while both were loaded).
   set request $::env(RESULTS_DIR)/5_4_eco.repair
   file delete $request
-  if {!$repair_setup && !$repair_hold} {
+  if {!$repair_setup && !$repair_hold && !$repair_electrical} {
     puts "eco: no miss of a kind in ECO_REPAIR ($repair_kinds); written unchanged"
     exit
   }
@@ -84,6 +89,7 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
 set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+set repair_electrical [expr {"design" in $repair_kinds}]
 
 # Placement before repair: master and origin of every instance, and the status to restore
 set before [dict create]
@@ -92,6 +98,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+if {$repair_electrical} {
+  repair_design -verbose
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
