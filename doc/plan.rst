@@ -235,7 +235,11 @@ takes with its own nets. Before the tree step each end buffer moves to the middl
 that it drives, the tree builder grows a tree under each, and each is balanced on its own to the
 slices' mean register arrival. With a single branch at the centre, one stage of the builder's tree
 carried 203 ps along the collector, which was then clocked up to 300 ps after the slices that feed
-it (runs/top-route-3). ``ring_clk`` has a trunk of the same shape, built by
+it (runs/top-route-3). Under a list of nets the builder does not balance gated subtrees against free
+ones, and below each end buffer the free registers came 90 to 185 ps before those behind the spare
+words' clock gates. Before the balance, each subtree on the end buffer's own net gets BUFx2 stages in
+front of it until its registers' mean is within 10 ps of the latest subtree's (five stages at each end,
+runs/top-route-5). ``ring_clk`` has a trunk of the same shape, built by
 ``top_ring_trunk.tcl`` from fixed buffers before global placement, because the stock tree builder
 left its eight slice pins 225.5 ps apart. With the trunk they lie within 1.0 ps, and the top's ring
 registers hang off a branch at the trunk's root (runs/top-cts-3).
@@ -267,7 +271,10 @@ levels. The slice's tree has five to six levels below the root gate for its 4,25
 and the tree builder balances the gated groups against the ungated port registers with delay buffers.
 It overshot by up to 100 ps, so ``slice_clock_balance.tcl`` trims the delay chains until the
 registers below each chain are within half a buffer of the mean of the registers that no chain feeds.
-The slice's root gate is sized up to ``ICGx4_ASAP7_75t_L`` before the tree, which took the mean from
+A register clock pin more than 30 um from its tree buffer, where the builder hangs a sink that fits no
+cluster, gets a BUFx4 at its pins' centroid (``slice_clock_far_sinks.tcl``; clock slew 99.7 ps on 17
+pins before, one pin 0.969 ps over the 60 ps limit after, runs/slice-route-8). SRAM clock pins are left
+to their delay chains. The slice's root gate is sized up to ``ICGx4_ASAP7_75t_L`` before the tree, which took the mean from
 412.3 to 390.2 ps, and the useful skew below adds about 12 ps to it, so the slice takes about 402 ps.
 The trunk and H-tree take 335.7 ps, so the insertion delay comes to 737.7 ps and misses the limit by
 143 ps until the slice tree is shortened (runs/slice-route-3, runs/top-cts-3, placement parasitics).

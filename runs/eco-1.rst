@@ -46,3 +46,6 @@ the cause is found, both levels run their ECO stage with ``ECO_REPAIR=none``: it
 setup and hold at both corners and writes the routed database unchanged, so the misses stand in
 ``signoff/pending``. Not tried: destroying every wire and routing again from the guides, and letting the first pass run
 to its end to see whether the later passes clear the count.
+
+The cause was found later: extraction drops the router's patches from the database in memory, and
+the ECO extracted before it repaired (runs/eco-2).

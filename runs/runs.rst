@@ -298,3 +298,43 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 27,996 after the first pass
      - 
      - top-route-4.rst
+   * - eco-2
+     - sgu_slice
+     - ECO detailed route trial on runs/slice-route-7's routed database, patches kept
+     - 
+     - 
+     - 262 hold buffers inserted
+     - 
+     - 2,616 after the first pass, 247 after the second (stopped)
+     - 
+     - eco-2.rst
+   * - slice-route-8
+     - sgu_slice
+     - routed, finished (ECO_REPAIR=none), GDS; whole sign-off run (SIGNOFF FAIL)
+     - -39.5 after the tree; -157.4 extracted
+     - -1,040.6 after the tree; -12,618 extracted
+     - -18.7 at FF after the tree; -258.0 extracted (SRAM clock far-sink buffers)
+     - none
+     - 0 after 22 passes
+     - 7,643 um2 of cells, 50.6% of the free area
+     - slice-route-8.rst
+   * - top-route-5
+     - sgu_top
+     - rebuilt from synthesis on runs/slice-route-8's views; detailed route at landing
+     - -145.6 after the tree
+     - -33,148
+     - +8.2 at FF, +13.8 at SS after the tree
+     - 52 gcells kept (M2 7, M4 27, M6 18)
+     - 27,463 after the first pass
+     - 
+     - top-route-5.rst
+   * - slice-route-9
+     - sgu_slice
+     - rebuilt from the tree of runs/slice-route-8's placement; detailed route at landing
+     - -39.5 after the tree
+     - -1,040.6
+     - -1.6 at FF after the tree
+     - none
+     - 25,212 after the first pass
+     - 
+     - slice-route-9.rst

@@ -1,0 +1,41 @@
+top-route-5: the top with levelled subtrees, on the views of this session's slice
+================================================================================
+
+The top rebuilt from synthesis in the folder of runs/slice-route-8 (6 threads there, 8 here), on slice
+views written from that slice after its tree (``SLICE_VIEW_SOURCE=4_cts``): the abstract of the
+spaced-bank floorplan, whose clk pin stands 48 nm from the one in runs/top-route-4's views, and timing
+models on placement parasitics. New in the flow: the scan_out port buffers and the subtree levelling
+below each end buffer of the top branch (commits ``54beb03``, ``fcd0e7a``, ``b71eeed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis, floorplan
+     - 72 s, 60 s
+   * - placement
+     - global placement 20 min 11 s, repair 3 min 25 s
+   * - tree (34 min 23 s)
+     - slice clk pins 330.2 to 331.3 ps, ring_clk pins 323.7 to 324.7 ps (spread 1.1 ps each);
+       subtrees under clk_top_west 427.4 and 511.8 ps, levelled with five BUFx2 to 515.8 and 511.5 ps;
+       under clk_top_east 394.5 and 486.2 ps, to 482.8 and 486.0 ps; then 11 and 12 delay buffers put
+       the branches at 722.0 and 725.2 ps against the target 732.9 ps (mean 724.1 ps, 8.7 ps early,
+       window 10 ps); ring_clk registers 538.0 ps against 529.2 ps with 17 delay buffers
+   * - after the tree and repair
+     - setup -145.6 ps (TNS -33,147.5 ps) at SS, -13.0 ps at FF; hold +13.8 ps at SS, +8.2 ps at FF
+   * - global route
+     - 21 min 23 s; 52 gcells kept overflowed (M2 7, M4 27, M6 18), in the collector's band
+       (y = 158 to 178 um)
+   * - detailed route
+     - 27,463 violations after the first pass; in its second pass at landing
+
+The levelling moved the free registers under each end buffer by about 88 ps to the gated ones, and
+the worst setup path kept the same shape with 98 ps less miss: ``rst_n`` (input delay 400 ps,
+counted from a register near the mean, late at SS with 5% OCV on about 740 ps of latency) through
+the reset control and three long-wire buffers across about 500 um of spine to the collector's
+``out_valid`` registers, 484 ps of data path against a budget of 441 ps; one of those buffers alone
+takes 195.5 ps on placement parasitics. The same budget binds ``idx_tdest``, ``fill_tdest``,
+``fill_tvalid`` and ``act_ready``. A register stage at the pin (an RTL change, which shifts the
+reset and handshake timing that the specification gives) or the pin moved toward the collector
+would mend it; neither is made.

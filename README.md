@@ -11,16 +11,18 @@ ring and the clock H-tree.
 
 ![sgu_slice routed](runs/img/sgu_slice_route.png)
 
-*sgu_slice after detailed routing (run slice-route-7): the bank columns and the index buffer (white, at
+*sgu_slice after detailed routing (run slice-route-8): the bank columns and the index buffer (white, at
 the west edge of the north strip), M2 to M5 over the two logic channels and the strip.*
 
-This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The slice now
-routes: with the index buffer at the west edge of the strip and the crossbar held between the channel
-mouths, global routing has no overflow and the detailed route ends with 4 violations, all from the
-stacked banks, which the geometry now spaces apart (runs/slice-route-7). Its GDS and first whole
-sign-off run exist (SIGNOFF FAIL, each failure listed in `signoff/pending`). The top's registers now
-hang off two end branches of the H-tree, balanced to the slices (runs/top-cts-4); its rebuild was in
-detailed routing at landing (runs/top-route-4). The post-route ECO repairs nothing yet (runs/eco-1).
+This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The slice routes
+clean: 0 detailed-route violations after 22 passes, no global overflow (runs/slice-route-8). Its whole
+sign-off run now passes routing, DRC and LVS; what it still fails is timing, slew and one clock pin's
+slew, each listed in `signoff/pending`. The hold miss there came from a clock step of this flow that
+is fixed, and the slice is being rebuilt from its tree (runs/slice-route-9). The post-route ECO, which
+had exploded because extraction drops the router's patches, now routes a repair to a few hundred
+violations in two passes (runs/eco-2) and is on again at both levels. The top with levelled clock
+subtrees was in detailed routing at landing (runs/top-route-5); its GDS, its sign-off run and flat
+timing are not done.
 
 ## Targets and measured results
 
@@ -28,9 +30,10 @@ Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
 `3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
-htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on `53fa37a`) and from `53fa37a`
-for top-cts-4 and top-route-4. The RTL of all of them is the frozen RTL. The slice's whole sign-off run was made on
-slice-route-7's database; other `signoff` runs used `--only`.
+htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on `53fa37a`), from `53fa37a`
+for top-cts-4 and top-route-4, from `df11c2a` to `8992a3a` for slice-route-8 (finished by hand, runs/slice-route-8),
+`b71eeed` for top-route-5 and `7578f43` for slice-route-9. The RTL of all of them is the frozen RTL. The slice's whole sign-off runs were made on the databases of
+slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -42,28 +45,29 @@ slice-route-7's database; other `signoff` runs used `--only`.
 | random 25% bitmaps, unit | reported | 62.74 a cycle | top bench `random_bitmaps` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 606/606, 261/261) | `--only lock,design,bench,mutants,coverage` at each level |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 29/30 and 17/20 | same |
-| slice setup, SS | met | -36.0 ps after the tree; -711.8 ps extracted after routing, from one stray repair buffer (below) | runs/slice-route-7, slice sign-off run |
-| slice hold, FF | met | -21.5 ps after the tree (hold repair at its 3% buffer limit); -10.4 ps in sign-off | runs/slice-route-7, slice sign-off run |
+| slice setup, SS | met | -39.5 ps after the tree; -157.4 ps extracted (compactor, routed wires), ECO not run on it | runs/slice-route-8 and its sign-off run; runs/slice-route-9 |
+| slice hold, FF | met | -1.6 ps after the tree; -258.0 ps extracted on slice-route-8 from SRAM clock buffers of a flow step now fixed | runs/slice-route-9; runs/slice-route-8 and its sign-off run |
 | slice clock tree | 240 ps budget inside the slice | mean 368.4 ps before the useful skew, registers 346.8 to 414.8 ps at SS | runs/slice-route-5 |
-| slice global route | no overflow | none (M2 56%, M3 59%, M4 35%, M5 22% used) | runs/slice-route-7 |
-| slice detailed route | no violation | 4 after 64 passes (25,274 after the first), M4 spacing at the stacked banks; sign-off's own routing check finds more (signoff/pending) | runs/slice-route-7 |
+| slice global route | no overflow | none (M2 56%, M3 59%, M4 34%, M5 21% used) | runs/slice-route-8 |
+| slice detailed route | no violation | 0 after 22 passes (24,603 after the first); sign-off's routing check passes | runs/slice-route-8 and its sign-off run |
 | top detailed route | no violation | 0 after nine passes, no global overflow | runs/top-route-3 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
-| slice utilization | 48% | 45.4% placed (CI floorplan check), 51.0% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-7 |
+| slice utilization | 48% | 45.4% placed (CI floorplan check), 50.6% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-8 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
-| SLVT share | at most 32% of cells | slice 2.9% routed (1,886 of 65,140 cells), top 23.8% in global placement | runs/slice-route-7 (`make pd-slvt-slice` on `6_final.odb`), runs/slice-place-3 |
-| hold buffers | under 10% of cell area per level | slice 3.24% routed (249.3 of 7,696.1 um2, 2,407 HB4xp67 and 50 BUFx2); top not measured routed | runs/slice-route-7 (`make pd-hold-buffers-slice`) |
+| SLVT share | at most 32% of cells | slice 2.5% routed (1,600 of 64,774 cells), top 23.8% in global placement | runs/slice-route-8 (`make pd-slvt-slice` on `6_final.odb`), runs/slice-place-3 |
+| hold buffers | under 10% of cell area per level | slice 3.07% routed (234.8 of 7,643.1 um2); top not measured routed | runs/slice-route-8 (`make pd-hold-buffers-slice`) |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
-| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist (runs/slice-route-7), top on placed netlists | `make scan-sim-slice`, `make scan-sim-top` |
+| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist with the scan_out port buffers (runs/slice-route-8), top on placed netlists | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
 | insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
-| top setup and hold after its tree | met | setup -244.0 ps, TNS -108.9 ns (`rst_n` to the collector, `idx_tdest` to the fill sequencer); hold +9.7 ps at FF, +10.0 ps at SS | runs/top-route-4 |
+| top setup and hold after its tree | met | setup -145.6 ps, TNS -33.1 ns (`rst_n` to the collector and other input budgets); hold +8.2 ps at FF, +13.8 ps at SS | runs/top-route-5 |
 | top setup and hold, routed, extracted | met | setup -312.6 ps; hold -134.0 ps at SS and FF into the collector's link FIFOs (ECO before repair) | runs/top-route-3 |
 | H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
-| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (bench, coverage, mutants, gatesim, equiv, rtl, grid, ir, power, sdc, constrained, exceptions among them); routing, drc, lvs, slack, clocks, electrical and record fail, each in `signoff/pending`; structure and crossings failed for want of entries, which now pass (`--only structure,crossings`) | slice sign-off run on slice-route-7 |
-| slice IR drop | 0.75% in the slice | 0.31% (2.16 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run |
+| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (structure, crossings, bench, coverage, mutants, gatesim, equiv, rtl, grid, ir, power, sdc, constrained, macros, exceptions among them), and routing, drc and lvs pass but for their pending rows, now removed; slack, clocks (one pin 0.969 ps over), electrical (slew) and record stay open in `signoff/pending` | slice sign-off run on slice-route-8 (runs/slice-route-8-signoff.txt) |
+| slice IR drop | 0.75% in the slice | 0.31% (2.16 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run on slice-route-7 |
+| slice power | reported | 72.0 mW (SRAM power from their views only: an estimate) | slice sign-off run on slice-route-8 |
 | flat timing, top IR drop, hold buffers, top DRC and LVS | see doc/plan.rst | not run on routed databases of both levels | |
 
 ## What is closed and what is open
@@ -86,10 +90,17 @@ Closed:
 - Slice macro placement on the M4 and M3 track grids, which removed the detailed router's unroutable
   nets at the macro pins (runs/slice-route-4, runs/slice-route-5).
 - Slice routability: the index buffer against the west edge of the strip and the crossbar fenced
-  between the channel mouths took global routing from 793 overflowed gcells to none, and the detailed
-  route from over 400 violations without end to 4 (runs/slice-route-7).
+  between the channel mouths took global routing from 793 overflowed gcells to none (runs/slice-route-7);
+  0.096 um between the banks of a column took the detailed route to 0 violations (runs/slice-route-8).
+- Slice routing, DRC and LVS in sign-off: the routed database keeps the router's patches now that the
+  ECO stage writes it before extracting; the sign-off run on runs/slice-route-8 passes routing, DRC (48
+  windows) and LVS. The scan_out ports have their buffers (electrical port_buffers passes).
+- Post-route ECO: with the patches kept, a 262-buffer hold repair routed to 247 violations in two
+  passes, where it met about 236,000 before (runs/eco-2). The repair runs in a second session from the
+  first one's SPEF, and repairs slew and capacitance too.
 - The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
-  register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4).
+  register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4); the gated and free
+  subtrees below each end buffer levelled to within 4 ps of each other (runs/top-route-5).
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
   scan (`scripts/check_floorplan.tcl`, in CI), four-state reset simulation, scan shift
   simulation, utilization by region, channels, insertion delay and skew across the levels,
@@ -98,31 +109,24 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice routing: the last 4 detailed-route violations come from the banks of a column standing
-  flush, with the upper bank's lowest pin 48 nm above the lower bank's obstruction. The geometry now
-  leaves 0.096 um between them and keeps a whole row between bank 2's keep-out and the index
-  buffer's (the routed run put nine cells 0.16 um inside that keep-out); neither is routed yet.
-  Sign-off's own routing check and the DRC deck find thousands of M2 to M4 minimum-area and
-  corner-spacing errors in the routed slice, and two short M2 wires are lost when the DEF is
-  streamed to GDS; the cause is not found (signoff/pending).
-- Slice timing: -36.0 ps of setup and -21.5 ps of hold after the tree. On the routed slice one
-  repair buffer of channel 1 stood in the west channel, 40 um from its loads across the banks, which
-  gives -711.8 ps of setup and the slew failures. The fence release now moves every cell of a fenced
-  unit into its fence first (a rebuilt placement has no channel 1 cell outside the east channel and
-  passes the floorplan check); it is not yet routed.
-- Post-route ECO: after a hold repair on a routed database the detailed router counts over 200,000
-  violations in its first pass, while the same router on the unchanged database finds none
-  (runs/eco-1). Until that is understood the ECO stage of both levels only reports.
-- Slice utilization: 51.0% routed against 48%; the tree, hold cells and repair add 5.6 points where
-  the outline allowed 4.
+- Slice timing and slew on extracted parasitics (runs/slice-route-8): setup -157.4 ps in the compactor,
+  where routed wires made stages of 138 to 167 ps; 192 pins over the slew limit at SS on routed detours;
+  hold -258.0 ps from SRAM clock buffers that the new far-sink step placed at each SRAM's centre. The
+  step now takes standard-cell registers only; the slice is rebuilt from its tree (runs/slice-route-9,
+  -39.5 ps of setup and -1.6 ps of hold after the tree) and was in detailed routing at landing, its ECO
+  (design, setup and hold) to follow. Clock slew: one pin 0.969 ps over the 60 ps limit at TT.
+- Slice utilization: 50.6% routed against 48%; the tree, hold cells and repair add 5.2 points where
+  the outline allowed about 4.
 - Insertion delay: 737.7 ps against 595 ps. The H-tree takes 335.7 ps against 330 ps, and the slice's
   tree about 402 ps against 240 ps.
-- Top timing: setup -244.0 ps after the tree, `rst_n` from the west pin through the collector's port
-  reset across about 500 um of spine, and `idx_tdest` into the fill sequencer's counters and
-  `fill_tready`. Both need an RTL change (an extra register stage and its proof), which is not made.
-  Hold on extracted parasitics with the new end branches waits for runs/top-route-4.
-- The top's GDS, its whole sign-off run, flat timing across both levels, and the own checks on routed
-  databases of both levels; scan shift simulation on the routed netlists; the remaining mutant
+- Top timing: setup -145.6 ps after the tree (runs/top-route-5), from -244.0 ps before the clock
+  subtrees below each end buffer were levelled. `rst_n` crosses about 500 um of spine from the west pin
+  to the collector in 484 ps against a budget of 441 ps, with 5% OCV on about 740 ps of clock latency;
+  other input budgets (`idx_tdest`, `fill_tdest`, `fill_tvalid`, `act_ready`) miss likewise. It needs a
+  register stage at the pin (an RTL change with its proof, which also moves reset and handshake timing
+  that the specification gives) or the pin moved; neither is made.
+- The top's GDS, its whole sign-off run, flat timing across both levels, and the own checks on the
+  routed top; scan shift simulation on the routed top's netlist; the remaining mutant
   survivors, each listed with its reason in runs/bench-2.rst.
 - `signoff/pending` lists the open items by key.
 
@@ -137,8 +141,8 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | `bash .ci/run` | the test command: `make ci` (below), from an empty build folder |
 | `make ci` | lock, model test, slice and top function checks with mutants and coverage, slice flow through placement, floorplan check and its failing case, early sign-off of both levels |
 | `make model` | Murphi models (outside CI) |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` extracts and reports timing on the routed database (its repair is off, runs/eco-1) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO stage only reports, as the slice's) |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` extracts, reports and repairs slew, setup and hold on the routed database (runs/eco-2) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs slew and hold) |
 | `make slice-image-route`, `top-image` | layout pictures of the routed levels |
 | `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own |
 | `make own-checks` | reset and scan simulations and the physical checks on the final databases |
