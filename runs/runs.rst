@@ -320,12 +320,12 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - slice-route-8.rst
    * - top-route-5
      - sgu_top
-     - rebuilt from synthesis on runs/slice-route-8's views; detailed route at landing
+     - rebuilt from synthesis on runs/slice-route-8's views; detailed route clean, finishing at landing
      - -145.6 after the tree
      - -33,148
      - +8.2 at FF, +13.8 at SS after the tree
      - 52 gcells kept (M2 7, M4 27, M6 18)
-     - 27,463 after the first pass
+     - 0 after 8 passes
      - 
      - top-route-5.rst
    * - slice-route-9

@@ -28,7 +28,8 @@ below each end buffer of the top branch (commits ``54beb03``, ``fcd0e7a``, ``b71
      - 21 min 23 s; 52 gcells kept overflowed (M2 7, M4 27, M6 18), in the collector's band
        (y = 158 to 178 um)
    * - detailed route
-     - 27,463 violations after the first pass; in its second pass at landing
+     - 2 h 45 min 38 s, 8 passes: 27463 2501 1833 145 5 1 1 0 (12.8 GB, the slice's detailed route
+       running beside it)
 
 The levelling moved the free registers under each end buffer by about 88 ps to the gated ones, and
 the worst setup path kept the same shape with 98 ps less miss: ``rst_n`` (input delay 400 ps,

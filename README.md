@@ -21,8 +21,8 @@ slew, each listed in `signoff/pending`. The hold miss there came from a clock st
 is fixed, and the slice is being rebuilt from its tree (runs/slice-route-9). The post-route ECO, which
 had exploded because extraction drops the router's patches, now routes a repair to a few hundred
 violations in two passes (runs/eco-2) and is on again at both levels. The top with levelled clock
-subtrees was in detailed routing at landing (runs/top-route-5); its GDS, its sign-off run and flat
-timing are not done.
+subtrees routes clean (0 violations after 8 passes, runs/top-route-5); its GDS, its sign-off run and
+flat timing were not done at landing.
 
 ## Targets and measured results
 
@@ -50,7 +50,7 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | slice clock tree | 240 ps budget inside the slice | mean 368.4 ps before the useful skew, registers 346.8 to 414.8 ps at SS | runs/slice-route-5 |
 | slice global route | no overflow | none (M2 56%, M3 59%, M4 34%, M5 21% used) | runs/slice-route-8 |
 | slice detailed route | no violation | 0 after 22 passes (24,603 after the first); sign-off's routing check passes | runs/slice-route-8 and its sign-off run |
-| top detailed route | no violation | 0 after nine passes, no global overflow | runs/top-route-3 |
+| top detailed route | no violation | 0 after 8 passes (52 gcells of global overflow in the collector's band) | runs/top-route-5 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
 | slice utilization | 48% | 45.4% placed (CI floorplan check), 50.6% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-8 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
