@@ -162,7 +162,9 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 # slew or capacitance violation is repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup is left to the report: the
 # top's setup misses are on port paths that repair cannot mend.
 TOP_ECO_REPAIR := design hold
-$(TOP_STAMPS)/top-eco.key: TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
+# private: a target-specific value is otherwise inherited by every prerequisite built for this target, so
+# each stage key from the slice views on took the ECO setting, and the whole top rebuilt from synthesis.
+$(TOP_STAMPS)/top-eco.key: private TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
 
