@@ -40,3 +40,13 @@ takes 195.5 ps on placement parasitics. The same budget binds ``idx_tdest``, ``f
 ``fill_tvalid`` and ``act_ready``. A register stage at the pin (an RTL change, which shifts the
 reset and handshake timing that the specification gives) or the pin moved toward the collector
 would mend it; neither is made.
+
+Finishing
+---------
+
+``make top-final`` then started the whole top again from synthesis: the ECO key's setting, a
+target-specific value, was inherited by every prerequisite's key (fixed in commit ``28b82ff``). It was
+stopped after the floorplan; synthesis and the floorplan had been rewritten from the same inputs, and
+placement through detailed routing were untouched. The ECO report (ECO_REPAIR=none) and the flow's own
+finishing steps were then run on the routed database directly, so this top, like runs/slice-route-8,
+is a measurement and not a result that one make command rebuilds. They were running at landing.
