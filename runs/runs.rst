@@ -320,7 +320,7 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - slice-route-8.rst
    * - top-route-5
      - sgu_top
-     - rebuilt from synthesis on runs/slice-route-8's views; detailed route clean, finishing at landing
+     - rebuilt from synthesis on runs/slice-route-8's views; routed clean, GDS; ECO report -210.3 / -56.7 extracted
      - -145.6 after the tree
      - -33,148
      - +8.2 at FF, +13.8 at SS after the tree

@@ -49,4 +49,12 @@ target-specific value, was inherited by every prerequisite's key (fixed in commi
 stopped after the floorplan; synthesis and the floorplan had been rewritten from the same inputs, and
 placement through detailed routing were untouched. The ECO report (ECO_REPAIR=none) and the flow's own
 finishing steps were then run on the routed database directly, so this top, like runs/slice-route-8,
-is a measurement and not a result that one make command rebuilds. They were running at landing.
+is a measurement and not a result that one make command rebuilds.
+
+* ECO report, extracted, both corners: setup -210.3 ps (TNS -134.2 ns; ``rst_n`` to the collector's
+  ``out_valid``, then the collector's ``out_word`` registers to ``act_data`` at -188.5 ps), hold -56.7 ps
+  (TNS -1.66 ns; among them the spare-word registers into ``out_word`` at -21.8 ps at FF, where the
+  levelled free subtree now clocks the capture 114 ps after the launch), 1,388 slew and capacitance
+  violations. Nothing repaired (ECO_REPAIR=none).
+* GDS: the merge first stopped on the SRAM and register-file cells, which the slice's GDS holds empty;
+  the top now allows them as the slice does (GDS_ALLOW_EMPTY), and the merge wrote ``6_final.gds``.

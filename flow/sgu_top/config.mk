@@ -120,5 +120,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # the bump points instead.
 SLICE_GDS ?= $(abspath $(SLICE_VIEWS)/../results/asap7/sgu_slice/base/6_final.gds)
 export ADDITIONAL_GDS = $(SLICE_GDS)
+# The slice's GDS holds the SRAM and register-file cells empty, as the slice's own merge allows; without
+# this the top's merge stops on them (fakeregfile_128x64 has no GDS cell).
+export GDS_ALLOW_EMPTY = fake.*
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -21,8 +21,9 @@ slew, each listed in `signoff/pending`. The hold miss there came from a clock st
 is fixed, and the slice is being rebuilt from its tree (runs/slice-route-9). The post-route ECO, which
 had exploded because extraction drops the router's patches, now routes a repair to a few hundred
 violations in two passes (runs/eco-2) and is on again at both levels. The top with levelled clock
-subtrees routes clean (0 violations after 8 passes, runs/top-route-5); its GDS, its sign-off run and
-flat timing were not done at landing.
+subtrees routes clean (0 violations after 8 passes) and has its first GDS (runs/top-route-5); extracted,
+it misses setup by 210.3 ps and hold by 56.7 ps with no ECO repair yet. Its sign-off run and flat
+timing were not done at landing.
 
 ## Targets and measured results
 
@@ -63,7 +64,7 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
 | insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
 | top setup and hold after its tree | met | setup -145.6 ps, TNS -33.1 ns (`rst_n` to the collector and other input budgets); hold +8.2 ps at FF, +13.8 ps at SS | runs/top-route-5 |
-| top setup and hold, routed, extracted | met | setup -312.6 ps; hold -134.0 ps at SS and FF into the collector's link FIFOs (ECO before repair) | runs/top-route-3 |
+| top setup and hold, routed, extracted | met | setup -210.3 ps (`rst_n`, `act_data`); hold -56.7 ps, spare words into `out_word`; 1,388 slew and capacitance violations (ECO report, no repair) | runs/top-route-5 |
 | H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
 | slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (structure, crossings, bench, coverage, mutants, gatesim, equiv, rtl, grid, ir, power, sdc, constrained, macros, exceptions among them), and routing, drc and lvs pass but for their pending rows, now removed; slack, clocks (one pin 0.969 ps over), electrical (slew) and record stay open in `signoff/pending` | slice sign-off run on slice-route-8 (runs/slice-route-8-signoff.txt) |
 | slice IR drop | 0.75% in the slice | 0.31% (2.16 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run on slice-route-7 |
@@ -125,8 +126,8 @@ Open, with the cause where it is known:
   other input budgets (`idx_tdest`, `fill_tdest`, `fill_tvalid`, `act_ready`) miss likewise. It needs a
   register stage at the pin (an RTL change with its proof, which also moves reset and handshake timing
   that the specification gives) or the pin moved; neither is made.
-- The top's GDS, its whole sign-off run, flat timing across both levels, and the own checks on the
-  routed top; scan shift simulation on the routed top's netlist; the remaining mutant
+- The top's whole sign-off run, flat timing across both levels, the ECO repair of the routed top,
+  and the own checks on the routed top; scan shift simulation on the routed top's netlist; the remaining mutant
   survivors, each listed with its reason in runs/bench-2.rst.
 - `signoff/pending` lists the open items by key.
 
