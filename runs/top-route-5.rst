@@ -59,4 +59,4 @@ is a measurement and not a result that one make command rebuilds.
 * GDS: the merge first stopped on the SRAM and register-file cells, which the slice's GDS holds empty;
   the top now allows them as the slice does (GDS_ALLOW_EMPTY), and the merge wrote ``6_final.gds``.
 
-The picture runs/img/sgu_top_route.png is drawn from this run's 6_final.def (``make top-image``).
+The picture ``runs/img/sgu_top_route.png`` is drawn from this run's ``6_final.def`` (``make top-image``).
