@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 # ring_clk loads take the clk to ring_clk bound, which no mode has, because both sign-off modes hold
 # them constant. The written SDC keeps this flow-only exception for the later stages.
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+source $::env(SLICE_SCRIPTS)/slice_sram_clocks.tcl
 source $::env(SLICE_SCRIPTS)/slice_clock_far_sinks.tcl
 source $::env(SLICE_SCRIPTS)/slice_clock_balance.tcl
 source $::env(SLICE_SCRIPTS)/slice_useful_skew.tcl
