@@ -154,7 +154,7 @@ proc level_subtrees {branch_name clock window delay_cell} {
         -buffer_name $name -net_name $name]
       set inst [$block findInst [get_full_name $buffer]]
       $inst rename $name
-      [[$inst findITerm Y] getNet] rename $name
+      [[$inst findITerm Y] getNet] rename ${name}_net
       incr added
     }
     estimate_parasitics -placement
@@ -205,7 +205,7 @@ proc balance_branch {branch_name clock target window delay_cell} {
       -buffer_name $name -net_name $name]
     set inst [$block findInst [get_full_name $buffer]]
     $inst rename $name
-    [[$inst findITerm Y] getNet] rename $name
+    [[$inst findITerm Y] getNet] rename ${name}_net
     estimate_parasitics -placement
     set top_mean [branch_mean $branch_name $clock]
     puts [format "  %-18s top mean register arrival %6.1f ps" $name $top_mean]
