@@ -267,6 +267,22 @@ foreach branch {clk_top_west clk_top_east} count $level_buffers {
 set ring_target [expr {[mean [slow_arrivals u_slice_*/ring_clk ring_clk]] + $::env(TOP_SLICE_RING_LATENCY)}]
 set ring_delay_buffers [balance_branch ring_top_branch ring_clk $ring_target $window $::env(TOP_CLOCK_DELAY_CELL)]
 
+# Supplies of the fixed clock buffers
+# global_connect passes over dont_touch cells, so the H-tree, trunk, delay and level buffers kept
+# unconnected VDD and VSS pins to the end (74 cells, grid check of the top's whole sign-off run on
+# top-route-5). The mark is lifted around one global_connect.
+set fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend fixed_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $fixed_cells {
+  $inst setDoNotTouch 1
+}
+
 # Constraints against the built tree
 # The port budgets count from the mean register arrival, which only now exists.
 set ::clock_tree_built 1
