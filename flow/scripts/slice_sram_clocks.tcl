@@ -146,9 +146,7 @@ foreach iterm $macro_pins {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
 
-  # The pin joins the leaf's input net, and a buffer beside the pin takes it over. The pin is moved
-  # through the timer, which keeps the estimated parasitics in step (a direct odb edit stops
-  # insert_buffer with EST-0104).
+  # The pin joins the leaf's input net, and a buffer beside the pin takes it over.
   set old_net [$iterm getNet]
   set pin ""
   foreach candidate [get_pins -quiet -of_objects [get_nets -quiet [$old_net getName]]] {
@@ -162,6 +160,8 @@ foreach iterm $macro_pins {
   disconnect_pin [get_nets [$old_net getName]] $pin
   connect_pin [get_nets [$feed getName]] $pin
   set name sram_clk_$count
+  # insert_buffer stops with EST-0104 on a net whose estimate predates the move
+  estimate_parasitics -placement
   insert_buffer -buffer_cell $sram_clock_cell -load_pins [list $pin] -location [list $bx $py] \
     -buffer_name $name -net_name $name
   utl::info FLW 983 [format "SRAM clocks: %s/%s at (%.1f, %.1f) from the input of %s, %.1f um away" \
