@@ -381,9 +381,12 @@ together.
      - every ``ring_clk`` register: ring messages in flight, ``CONTROL`` (to 1), ``SCRATCH``
      - all core state and traffic
 
-From the cycle after ``rst_n`` is sampled low until the reset ends, ``idx_tready``, ``fill_tready`` and
-``act_valid`` are 0, and every transfer in flight in the core is dropped. A beat accepted in the cycle
-in which ``rst_n`` is first sampled low is dropped too. A fill beat that was in flight may or may not have been written.
+From the cycle after ``rst_n`` is sampled low until the reset ends, ``idx_tready`` and ``fill_tready``
+are 0, and every transfer in flight in the core is dropped. A beat accepted in the cycle in which
+``rst_n`` is first sampled low is dropped too. ``act_valid`` is 0 from the second cycle after
+``rst_n`` is sampled low, because the links are cleared from a registered copy of the pin. In the
+first cycle after it a link may still present its head word, and a word taken then is a correct
+word in order. Every other word in flight is dropped. A fill beat that was in flight may or may not have been written.
 From the cycle after ``ring_rst_n`` is sampled low, ``ring_out_valid`` is 0, and ``ring_in_valid`` is
 ignored in every cycle in which ``ring_rst_n`` is low. The first
 message taken after a ring reset is one with ``ring_in_valid`` high in the fourth ``ring_clk`` cycle

@@ -158,10 +158,11 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 	touch $@
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
-# The first session extracts, reports both corners and writes the routed database unchanged; a hold miss or a
-# slew or capacitance violation is repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup is left to the report: the
-# top's setup misses are on port paths that repair cannot mend.
-TOP_ECO_REPAIR := design hold
+# The first session extracts, reports both corners and writes the routed database unchanged; a miss or a slew
+# or capacitance violation is repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup
+# joins the repair now that the port paths start at registers: the routed act_data outputs missed by 188.5 ps
+# behind weak drivers (runs/top-route-5).
+TOP_ECO_REPAIR := design setup hold
 # private: a target-specific value is otherwise inherited by every prerequisite built for this target, so
 # each stage key from the slice views on took the ECO setting, and the whole top rebuilt from synthesis.
 $(TOP_STAMPS)/top-eco.key: private TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)

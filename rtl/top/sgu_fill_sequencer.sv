@@ -80,12 +80,18 @@ module sgu_fill_sequencer (
   // Outstanding lists per slice
   logic [7:0] idle_next;
 
+  // list_start comes from the index pins in the same cycle. Both outcomes of the count are formed from
+  // registers, so the pins only select one on their way to the fence (runs/top-route-5).
   for (genvar k = 0; k < 8; k++) begin : g_slice
     logic [6:0] outstanding;
     logic [6:0] outstanding_next;
+    logic [6:0] outstanding_if_start;
+    logic [6:0] outstanding_if_quiet;
 
-    assign outstanding_next = outstanding + 7'(list_start[k]) - 7'(list_done[k]);
-    assign idle_next[k] = outstanding_next == 7'd0;
+    assign outstanding_if_quiet = outstanding - 7'(list_done[k]);
+    assign outstanding_if_start = outstanding_if_quiet + 7'd1;
+    assign outstanding_next = list_start[k] ? outstanding_if_start : outstanding_if_quiet;
+    assign idle_next[k] = list_start[k] ? (outstanding_if_start == 7'd0) : (outstanding_if_quiet == 7'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -133,8 +139,12 @@ module sgu_fill_sequencer (
   // Index fence
   // After the last beat the hold lasts until that beat has been written in
   // the farthest named slice, which sees it on fill_in 1 to 4 cycles later
-  // and completes the write three cycles after that.
+  // and completes the write three cycles after that. The count is loaded a
+  // cycle after the last beat, one lower, from registered copies, so that
+  // fill_tdest reaches no counter; the hold itself is unchanged.
   logic [1:0] farthest;
+  logic [1:0] farthest_taken;
+  logic       last_taken;
   logic [2:0] release_count;
   logic [2:0] release_next;
 
@@ -150,9 +160,19 @@ module sgu_fill_sequencer (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_taken <= 1'b0;
+      farthest_taken <= '0;
+    end else begin
+      last_taken <= accept & fill_tlast;
+      farthest_taken <= farthest;
+    end
+  end
+
   always_comb begin
-    if (accept & fill_tlast) begin
-      release_next = 3'd3 + 3'(farthest);
+    if (last_taken) begin
+      release_next = 3'd2 + 3'(farthest_taken);
     end else if (release_count != 3'd0) begin
       release_next = release_count - 3'd1;
     end else begin
@@ -168,6 +188,6 @@ module sgu_fill_sequencer (
     end
   end
 
-  assign index_hold = tile_open_next | (release_next != 3'd0);
+  assign index_hold = tile_open_next | (accept & fill_tlast) | (release_next != 3'd0);
 
 endmodule

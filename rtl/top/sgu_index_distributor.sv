@@ -49,9 +49,12 @@ module sgu_index_distributor (
     assign load = accept & (idx_tdest == 3'(k));
 
     // Beat register
+    // Every beat register's gate opens on any accepted beat, and idx_tdest only selects the load. The gate
+    // enable then sees idx_tvalid through two gates, where the decoded destination missed its setup at
+    // the gate's early clock (runs/top-route-5).
     sgu_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (load | word_valid[1]),
+      .enable      (accept | word_valid[1]),
       .test_enable (test_mode),
       .gated_clk   (beat_clk)
     );
@@ -61,7 +64,7 @@ module sgu_index_distributor (
         beat_data <= idx_tdata;
         beat_last <= {idx_tlast, 3'b000};
         beat_format <= idx_tuser;
-      end else begin
+      end else if (word_valid[1]) begin
         beat_data <= {64'd0, beat_data[255:64]};
         beat_last <= {1'b0, beat_last[3:1]};
       end
@@ -83,8 +86,14 @@ module sgu_index_distributor (
     assign slice_idx_last[k] = beat_last[0];
 
     // Index buffer space
-    assign free_beats_next = free_beats - 6'(load) + (slice_idx_credit[k] ? 6'd16 : 6'd0);
-    assign room[k] = free_beats_next != 6'd0;
+    // Both outcomes are formed from registers, and the pins only select one.
+    logic [5:0] free_if_load;
+    logic [5:0] free_if_idle;
+
+    assign free_if_idle = free_beats + (slice_idx_credit[k] ? 6'd16 : 6'd0);
+    assign free_if_load = free_if_idle - 6'd1;
+    assign free_beats_next = load ? free_if_load : free_if_idle;
+    assign room[k] = load ? (free_if_load != 6'd0) : (free_if_idle != 6'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -67,13 +67,17 @@ module sgu_link_fifo (
   end
 
   // Spare entries
+  // The entry at write_index takes every incoming word, also one that goes straight to the head, because
+  // that entry is free and write_index moves only on spare_write. act_ready then reaches no gate enable,
+  // whose setup falls at the gate's early clock. With eight words held the slice has no credit, so no
+  // word arrives while that entry is in use.
   for (genvar i = 0; i < SPARES; i++) begin : g_spare
     logic        spare_clk;
     logic [72:0] word;
 
     sgu_clock_gate u_spare_gate (
       .clk         (clk),
-      .enable      (spare_write & (write_index == 3'(i))),
+      .enable      (in_valid & (write_index == 3'(i))),
       .test_enable (test_mode),
       .gated_clk   (spare_clk)
     );

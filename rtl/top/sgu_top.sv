@@ -37,6 +37,7 @@ module sgu_top (
 
   // Resets
   logic port_rst;
+  logic link_port_rst;
   logic slice_rst_n;
   logic core_rst;
   logic ring_port_rst;
@@ -49,6 +50,7 @@ module sgu_top (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),
     .port_rst         (port_rst),
+    .link_port_rst    (link_port_rst),
     .slice_rst_n      (slice_rst_n),
     .core_rst         (core_rst),
     .ring_port_rst    (ring_port_rst),
@@ -160,7 +162,7 @@ module sgu_top (
   sgu_output_collector u_output_collector (
     .clk              (clk),
     .rst              (core_rst),
-    .port_rst         (port_rst),
+    .port_rst         (link_port_rst),
     .test_mode        (test_mode),
     .slice_act_valid  (slice_act_valid),
     .slice_act_data   (slice_act_data),
