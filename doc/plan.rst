@@ -561,3 +561,17 @@ lane valids and last, which the four-state reset simulation called for. The froz
 slice at 151.794 x 148.77 um (core 149.634 x 146.61 um) and the die at 664.74 x 332.37 um, derived
 under Slice outline from 48% utilization. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded with it in ``runs/``.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``7bcad51``
+     - top only: the links cleared from a registered copy of ``rst_n`` (``act_valid`` falls one cycle
+       later), and the cones from the stream pins to the fence counters, the release count and the
+       beat and spare gate enables made shallow without changing the cycle behaviour
+     - runs/top-route-5: every input path from the west pins missed setup by 98 to 146 ps after the tree

@@ -330,11 +330,11 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - top-route-5.rst
    * - slice-route-9
      - sgu_slice
-     - rebuilt from the tree of runs/slice-route-8's placement; detailed route at landing
-     - -39.5 after the tree
-     - -1,040.6
-     - -1.6 at FF after the tree
+     - rebuilt from the tree of runs/slice-route-8's placement; routed; ECO repair stopped in its detailed route
+     - -39.5 after the tree; -163.8 extracted
+     - -1,040.6 after the tree; -12,314.6 extracted
+     - -1.6 at FF after the tree; -190.3 extracted (SRAM clock wires round the banks)
      - none
-     - 25,212 after the first pass
+     - 0 after 18 passes
      - 
      - slice-route-9.rst
