@@ -382,11 +382,14 @@ together.
      - all core state and traffic
 
 From the cycle after ``rst_n`` is sampled low until the reset ends, ``idx_tready`` and ``fill_tready``
-are 0, and every transfer in flight in the core is dropped. A beat accepted in the cycle in which
-``rst_n`` is first sampled low is dropped too. ``act_valid`` is 0 from the second cycle after
-``rst_n`` is sampled low, because the links are cleared from a registered copy of the pin. In the
-first cycle after it a link may still present its head word, and a word taken then is a correct
-word in order. Every other word in flight is dropped. A fill beat that was in flight may or may not have been written.
+are 0. A beat accepted in the cycle in which ``rst_n`` is first sampled low is dropped. The links
+enter reset one cycle later, because they are cleared from a registered copy of the pin, so
+``act_valid`` is 0 from the second cycle after ``rst_n`` is sampled low. In the first cycle after it
+each link works as in normal operation: it presents its head word (a held word stays), and a word
+taken in that cycle is the next word of the link, in order. Every other word in flight in the core
+is dropped, and a fill beat that was in flight may or may not have been written. At power-up
+``act_valid`` is unknown until that second cycle.
+
 From the cycle after ``ring_rst_n`` is sampled low, ``ring_out_valid`` is 0, and ``ring_in_valid`` is
 ignored in every cycle in which ``ring_rst_n`` is low. The first
 message taken after a ring reset is one with ``ring_in_valid`` high in the fourth ``ring_clk`` cycle

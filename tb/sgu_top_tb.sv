@@ -172,6 +172,8 @@ module sgu_top_tb;
   int          core_reset_left = 0;
   bit          rst_previous = 0;
   longint      core_reset_count = 0;
+  longint      reset_start_edge = -1;
+  bit          flush_links = 0;
   longint      reset_end_edge = -1;
   bit          reset_ready_seen_index = 0;
   bit          reset_ready_seen_fill = 0;
@@ -309,19 +311,28 @@ module sgu_top_tb;
   task automatic sample_links();
     longint latency;
     logic [72:0] word;
+    bit first_reset_cycle;
+    first_reset_cycle = !rst_previous && cycle == reset_start_edge + 1;
     for (int k = 0; k < LINKS; k++) begin
       word = act_data[73*k +: 73];
-      if (checks_on && !rst_previous) begin
+      if (!checks_on)
+        continue;
+
+      // The links are cleared from a registered copy of rst_n, so the first reset cycle may still
+      // deliver a head word. It is checked in order like any other.
+      if (!rst_previous && !first_reset_cycle) begin
         if (act_valid[k] !== 1'b0)
-          fail($sformatf("link %0d: act_valid high while rst_n is low", k));
+          fail($sformatf("link %0d: act_valid high from the second cycle after rst_n was sampled low", k));
         held[k] = 0;
         continue;
       end
-      if (!checks_on)
+      // Words from before the checks began are not in the model
+      if (first_reset_cycle && !flush_links)
         continue;
+
       if (held[k] && (act_valid[k] !== 1'b1 || word !== held_word[k]))
         fail($sformatf("link %0d: word %019h not held while act_ready was low", k, held_word[k]));
-      held[k] = act_valid[k] && !act_ready[k];
+      held[k] = rst_previous && act_valid[k] && !act_ready[k];
       held_word[k] = word;
       if (act_valid[k] === 1'b1 && act_ready[k]) begin
         if (case_mode)
@@ -583,16 +594,27 @@ module sgu_top_tb;
   task automatic sample_core_reset();
     if (!rst_n && checks_armed && !checks_on) begin
       checks_on = 1;
+      reset_start_edge = cycle;
       rst_previous = 0;
       return;
     end
-    if (!rst_n && rst_previous && checks_on) begin
-      // Everything in flight in the core is dropped from this edge on
-      core_reset_count++;
-      core_reset_start_ps = now_ps();
+
+    // Link words in flight are dropped after the first reset cycle
+    if (flush_links) begin
+      flush_links = 0;
       for (int k = 0; k < LINKS; k++) begin
         snapshot_core_reset(k, 1);
         model_clear(k);
+      end
+    end
+
+    if (!rst_n && rst_previous && checks_on) begin
+      // Everything else in flight in the core is dropped from this edge on
+      core_reset_count++;
+      core_reset_start_ps = now_ps();
+      reset_start_edge = cycle;
+      flush_links = 1;
+      for (int k = 0; k < LINKS; k++) begin
         list_open[k] = 0;
         words_since_reset[k] = 0;
         held[k] = 0;
