@@ -60,3 +60,25 @@ is a measurement and not a result that one make command rebuilds.
   the top now allows them as the slice does (GDS_ALLOW_EMPTY), and the merge wrote ``6_final.gds``.
 
 The picture ``runs/img/sgu_top_route.png`` is drawn from this run's ``6_final.def`` (``make top-image``).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sgu_top.toml -j 3`` on this top with slice views regenerated from runs/slice-route-8's
+``6_final`` was stopped after 39 minutes, in its mutant step, once the top was rebuilt on new RTL
+(runs/top-route-6). The excerpt is in ``runs/top-route-5-signoff.txt``. Found and fixed:
+
+* The routed netlist declared a wire and a cell named ``clk_top_east_delay_1``: the branch balance renamed
+  each delay buffer and its output net alike. yosys stopped on it, so rtl, structure, crossings, equiv,
+  power and ir ended in errors, and parasitics missed 50 nets of that kind. The nets are now
+  ``NAME_net`` (commit ``f1de598``).
+* grid: 148 supply pins on no net. global_connect passes over dont_touch cells, which every H-tree,
+  trunk, delay and level buffer is. The mark is now lifted around one global_connect (commit
+  ``f9f2a6e``); on this database that leaves no unconnected VDD pin.
+
+Measured and left to the ECO and the next runs: setup -195.5 ps at SS (``rst_n`` to the links'
+``out_valid``, 2,289 endpoints), output setup -203.3 ps (``act_data``), hold -51.0 ps at FF (``scan_in[39]``
+straight to a slice's ``scan_in``, 204 endpoints), slew on 1,434 pins at SS (output port buffers driving
+the wires over the slices to the east pins, worst 0.613 ns), capacitance on 14 output buffers. lvs,
+macros, corners, placement, size, design and bench passed. drc, mutants, coverage, gatesim and the
+rest did not run.
