@@ -202,18 +202,24 @@ breaks it may overwrite the previous beat to that slice.
 * while the core is in reset and for at most 8 cycles after ``rst_n`` rises,
 * while the stream enable (ring register ``CONTROL.enable``) is 0, from at most 6 cycles after the
   register is written,
-* while some slice has fewer than four free words in its index buffer, counting words that are
-  accepted but not yet sent,
-* from the cycle after a tile's first fill beat is accepted until the tile's last beat has been
-  written in every slice that the tile names (the fence below).
+* while some slice would have fewer than four free words in its index buffer if the previous cycle's
+  beat had gone to it, counting words that are accepted but not yet sent. A slice that took no beat
+  in that cycle is thus held to eight free words, and the top never fills an index buffer beyond
+  124 of its 128 words,
+* from the second cycle after a tile's first fill beat is first offered until the tile's last beat
+  has been written in every slice that the tile names (the fence below). A first beat counts as
+  offered only in cycles in which the unit is out of reset and enabled.
 
 Fill stream rules
 ~~~~~~~~~~~~~~~~~
 
-``fill_tready`` is low while the core is in reset and just after it (as for ``idx_tready``), while
-the stream enable is 0, and at the first beat of a tile until every slice named in that beat's
-``fill_tdest`` has returned ``last`` for every list that the unit accepted for it. Within a tile the
-fill stream takes one beat a cycle.
+Between tiles ``fill_tready`` is low, and it rises for a tile's first beat only after that beat is
+offered. The beat is taken in the third cycle after it is first offered at the earliest: the unit
+lowers ``idx_tready`` in the second cycle, so that no list can start in the cycle in which the fence
+is judged, and then raises ``fill_tready`` once every slice named in the beat's ``fill_tdest`` has returned
+``last`` for every list that the unit accepted for it. ``fill_tready`` is also low while the core is
+in reset and just after it (as for ``idx_tready``) and while the stream enable is 0. Within a tile
+the fill stream takes one beat a cycle.
 
 Tile and list fence
 ~~~~~~~~~~~~~~~~~~~
@@ -227,8 +233,10 @@ must keep two rules so that the fence cannot deadlock on the shared index stream
 
 With these rules a list reads the tile that was complete when its first beat was accepted. The
 fill sequencer holds the first beat of a tile until every named slice has sent ``last`` for every
-list it took, and the index distributor accepts no index beat from the cycle after that first beat
-is accepted until the tile's last beat has been written in every named slice. A list that breaks
+list it took, counting an index beat accepted in the cycle after the first beat is offered, and the
+index distributor accepts no index beat from the second cycle after that first beat is offered until
+the tile's last beat has been written in every named slice. While the first beat
+waits, lists for slices that the tile does not name wait too. A list that breaks
 rule 2 and arrives before the first fill beat is accepted reads the old tile.
 
 Output links and credits

@@ -60,8 +60,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_fence_release.tcl
 
-# The collector's fence at the east end of the spine is as long as its cells need at this fill
-# (top_collector_fence.tcl). It must stay below PLACE_DENSITY, which the placer also holds in a fence.
+# The spine's fences, the collector's at the east end and the stream front's at the west end, are as long
+# as their cells need at this fill (top_collector_fence.tcl). It must stay below PLACE_DENSITY, which the
+# placer also holds in a fence.
 export TOP_COLLECTOR_FILL = 0.45
 
 export PLACE_DENSITY = 0.55

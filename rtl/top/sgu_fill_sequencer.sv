@@ -3,9 +3,10 @@
 // A taken fill beat is registered with its tile beat number as the address
 // and sent down both row chains, the south row masked by fill_tdest[3:0] and
 // the north row by fill_tdest[7:4]. The fence counts lists taken against lasts
-// returned per slice, and a tile's first beat is taken only once every slice it
-// names has none outstanding. From that beat until the last beat has been
-// written in the farthest named slice, index_hold stops the index stream.
+// returned per slice. A tile's first beat first stops the index stream for a
+// cycle, so that every list taken is counted, and is then taken once every
+// slice it names has none outstanding. From that beat until the last beat has
+// been written in the farthest named slice, index_hold stops the index stream.
 module sgu_fill_sequencer (
   input  logic         clk,
   input  logic         rst,
@@ -23,6 +24,8 @@ module sgu_fill_sequencer (
   input  logic [7:0]   list_done,
   output logic [7:0]   busy,
   output logic         index_hold,
+  output logic         first_waiting,
+  input  logic         idx_tready,
 
   output logic         south_fill_valid,
   output logic [3:0]   south_fill_mask,
@@ -78,10 +81,10 @@ module sgu_fill_sequencer (
   end
 
   // Outstanding lists per slice
-  logic [7:0] idle_next;
-
   // list_start comes from the index pins in the same cycle. Both outcomes of the count are formed from
-  // registers, so the pins only select one on their way to the fence (runs/top-route-5).
+  // registers, so the pins only select one (runs/top-route-5).
+  logic [7:0] idle_quiet;
+
   for (genvar k = 0; k < 8; k++) begin : g_slice
     logic [6:0] outstanding;
     logic [6:0] outstanding_next;
@@ -91,7 +94,7 @@ module sgu_fill_sequencer (
     assign outstanding_if_quiet = outstanding - 7'(list_done[k]);
     assign outstanding_if_start = outstanding_if_quiet + 7'd1;
     assign outstanding_next = list_start[k] ? outstanding_if_start : outstanding_if_quiet;
-    assign idle_next[k] = list_start[k] ? (outstanding_if_start == 7'd0) : (outstanding_if_quiet == 7'd0);
+    assign idle_quiet[k] = outstanding_if_quiet == 7'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -105,9 +108,11 @@ module sgu_fill_sequencer (
   end
 
   // First beat of a tile
-  // With no list outstanding anywhere a first beat is taken at once. Otherwise
-  // the fence is checked against the registered fill_tdest of a first beat
-  // that was offered and not taken, so fill_tready never waits on the pins.
+  // A first beat that is offered and not taken is registered as waiting, which
+  // drops idx_tready from the next cycle. In a cycle with idx_tready low no list
+  // starts, so the fence is checked on registers alone: the registered
+  // fill_tdest against the counts that this cycle's lasts leave. Neither ready
+  // then waits on another stream's pins.
   logic       waiting;
   logic [7:0] waiting_dest;
   logic       fence_clear;
@@ -125,8 +130,9 @@ module sgu_fill_sequencer (
     waiting_dest <= fill_tdest;
   end
 
-  assign fence_clear = &(~waiting_dest | idle_next);
-  assign first_ready = (&idle_next) | (waiting & ~fill_tready & fence_clear);
+  assign first_waiting = waiting;
+  assign fence_clear = &(~waiting_dest | idle_quiet);
+  assign first_ready = waiting & ~fill_tready & ~idx_tready & fence_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -5,7 +5,8 @@
 // into the slice, so word 0 leaves in the cycle after the beat is taken and
 // word 3 three cycles later. A free-word counter per slice (kept in beats of
 // four words) follows the index buffer, and idx_tready is registered from the
-// next state of those counters, the stream enable and the fence.
+// next state of those counters, the stream enable and the fence. A waiting
+// first fill beat drops idx_tready, so that the fence sees every list taken.
 module sgu_index_distributor (
   input  logic         clk,
   input  logic         rst,
@@ -13,6 +14,7 @@ module sgu_index_distributor (
   input  logic         test_mode,
   input  logic         stream_enable,
   input  logic         index_hold,
+  input  logic         first_waiting,
 
   input  logic         idx_tvalid,
   output logic         idx_tready,
@@ -86,14 +88,15 @@ module sgu_index_distributor (
     assign slice_idx_last[k] = beat_last[0];
 
     // Index buffer space
-    // Both outcomes are formed from registers, and the pins only select one.
+    // Room is judged as if this cycle's beat went to every slice, so that idx_tready waits on
+    // registers only. A slice that takes no beat is held to two free beats rather than one.
     logic [5:0] free_if_load;
     logic [5:0] free_if_idle;
 
     assign free_if_idle = free_beats + (slice_idx_credit[k] ? 6'd16 : 6'd0);
     assign free_if_load = free_if_idle - 6'd1;
     assign free_beats_next = load ? free_if_load : free_if_idle;
-    assign room[k] = load ? (free_if_load != 6'd0) : (free_if_idle != 6'd0);
+    assign room[k] = free_if_load != 6'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -122,7 +125,7 @@ module sgu_index_distributor (
     if (rst) begin
       idx_tready <= 1'b0;
     end else begin
-      idx_tready <= ~port_rst & stream_enable & ~index_hold & (&room);
+      idx_tready <= ~port_rst & stream_enable & ~index_hold & ~first_waiting & (&room);
     end
   end
 

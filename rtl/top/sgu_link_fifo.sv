@@ -42,9 +42,11 @@ module sgu_link_fifo (
   assign spare_write = in_valid & ~head_from_input;
 
   // Head register
+  // The gate opens whenever a word could move in, and act_ready only selects between the new word and
+  // the held one. Through the gate enable it had to settle by the gate's early clock (runs/top-route-6).
   sgu_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_spare | head_from_input | rst),
+    .enable      (spare_held | in_valid | rst),
     .test_enable (test_mode),
     .gated_clk   (head_clk)
   );
@@ -53,7 +55,7 @@ module sgu_link_fifo (
   always_ff @(posedge head_clk) begin
     if (rst) begin
       out_word[72:64] <= '0;
-    end else begin
+    end else if (head_free) begin
       out_word <= spare_held ? spare_word[read_index] : in_word;
     end
   end

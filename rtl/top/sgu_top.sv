@@ -88,6 +88,7 @@ module sgu_top (
   // Fence and stream enable
   logic       stream_enable;
   logic       index_hold;
+  logic       first_waiting;
   logic [7:0] list_start;
   logic [7:0] list_done;
   logic [7:0] busy;
@@ -100,6 +101,7 @@ module sgu_top (
     .test_mode        (test_mode),
     .stream_enable    (stream_enable),
     .index_hold       (index_hold),
+    .first_waiting    (first_waiting),
     .idx_tvalid       (idx_tvalid),
     .idx_tready       (idx_tready),
     .idx_tdata        (idx_tdata),
@@ -137,6 +139,8 @@ module sgu_top (
     .list_done        (list_done),
     .busy             (busy),
     .index_hold       (index_hold),
+    .first_waiting    (first_waiting),
+    .idx_tready       (idx_tready),
     .south_fill_valid (south_fill_valid),
     .south_fill_mask  (south_fill_mask),
     .north_fill_valid (north_fill_valid),
