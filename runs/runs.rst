@@ -338,3 +338,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after 18 passes
      - 
      - slice-route-9.rst
+   * - top-route-6
+     - sgu_top
+     - rebuilt from synthesis on commit 7bcad51 and runs/slice-route-9's tree views; global route; stopped in detailed route
+     - -174.7 after the tree
+     - -135,152
+     - +9.4 at FF, +19.1 at SS after the tree (5,115 hold buffers)
+     - 89 gcells (M2 16, M4 46, M6 27)
+     - not finished
+     - 
+     - top-route-6.rst
