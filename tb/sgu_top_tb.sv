@@ -134,6 +134,8 @@ module sgu_top_tb;
   int          liveness_limit = 0;
   int          index_low_run = 0;
   bit          fill_in_tile_before = 0;
+  longint      first_offer_before = -1;
+  longint      enabled_offer_before = -1;
   bit          flush_index_on_reset = 0;
   bit          ring_rst_driven = 0;
 
@@ -155,6 +157,8 @@ module sgu_top_tb;
   int          fill_count = 0;
   bit          fill_in_tile = 0;
   logic [7:0]  fill_tile_mask = '0;
+  longint      first_offer_edge = -1;
+  longint      enabled_offer_edge = -1;
   int          tiles_started = 0;
   int          tiles_done = 0;
   int          tile_generation = 0;
@@ -178,7 +182,7 @@ module sgu_top_tb;
   bit          reset_ready_seen_index = 0;
   bit          reset_ready_seen_fill = 0;
   bit          reset_index_accepted = 0;
-  bit          reset_fill_accepted = 0;
+  longint      reset_offer_edge = -1;
 
   bit          enable_settled = 0;
   longint      stop_from = -1;
@@ -262,6 +266,9 @@ module sgu_top_tb;
       rerun_step();
     if (rerun_pass == 0) begin
       fill_in_tile_before = fill_in_tile;
+      sample_fill_offer();
+      first_offer_before = first_offer_edge;
+      enabled_offer_before = enabled_offer_edge;
       sample_links();
       sample_fill();
       sample_index();
@@ -365,6 +372,23 @@ module sgu_top_tb;
 
   // Fill driver and monitor
 
+  // Offers count only while rst_n is high
+  task automatic sample_fill_offer();
+    if (!(checks_on && rst_n && fill_tvalid && fill_offer >= 0))
+      return;
+    if (reset_offer_edge < 0)
+      reset_offer_edge = cycle;
+    if (!fill_queue[0].first || (stop_from >= 0 && cycle >= stop_from))
+      return;
+
+    // The enable reaches the core at no fixed time, so first_offer_edge is the earliest cycle in
+    // which the unit may count the offer, and enabled_offer_edge the first in which it must.
+    if (first_offer_edge < 0)
+      first_offer_edge = cycle;
+    if (enabled_offer_edge < 0 && enable_settled && stop_from < 0)
+      enabled_offer_edge = cycle;
+  endtask
+
   task automatic sample_fill();
     fill_beat_t beat;
     int position;
@@ -372,6 +396,13 @@ module sgu_top_tb;
       return;
     if (!rst_previous)
       fail("fill beat accepted while rst_n is low");
+    if (fill_offer >= 0 && fill_queue[0].first) begin
+      if (first_offer_edge < 0 || cycle < first_offer_edge + 3)
+        fail($sformatf("first fill beat of a tile taken %0d cycles after it was first offered, before the third",
+                       first_offer_edge < 0 ? 0 : cycle - first_offer_edge));
+      first_offer_edge = -1;
+      enabled_offer_edge = -1;
+    end
     if (fill_offer < 0 || !rst_n) begin
       // Taken at the edge where reset is sampled, so it may or may not be written
       for (int k = 0; k < LINKS; k++)
@@ -390,8 +421,6 @@ module sgu_top_tb;
       fill_accept_edges.delete(0);
       fill_accept_masks.delete(0);
     end
-    if (reset_end_edge >= 0 && cycle <= reset_end_edge + READY_DEADLINE)
-      reset_fill_accepted = 1;
     if (!fill_in_tile) begin
       fill_in_tile = 1;
       fill_tile_mask = beat.mask;
@@ -556,9 +585,15 @@ module sgu_top_tb;
       fail("a stream is ready while CONTROL.enable is 0");
     if (fill_in_tile_before && idx_tready !== 1'b0)
       fail("idx_tready high while a tile is being filled");
+    // An index beat may still be taken in the cycle after the first offer
+    if (enabled_offer_before >= 0 && cycle >= enabled_offer_before + 2 && idx_tready !== 1'b0)
+      fail("idx_tready high while a tile's first fill beat waits");
+    if (!fill_in_tile_before && first_offer_before < 0 && fill_tready !== 1'b0)
+      fail("fill_tready high between tiles with no first beat offered");
     if (fill_in_tile_before && fill_tvalid && fill_offer >= 0 && fill_tready !== 1'b1 && enable_settled && stop_from < 0)
       fail("fill stream stalled within a tile");
-    if (liveness_limit > 0 && idx_tvalid && index_offer >= 0 && !fill_in_tile_before && enable_settled && stop_from < 0) begin
+    if (liveness_limit > 0 && idx_tvalid && index_offer >= 0 && !fill_in_tile_before && first_offer_before < 0 &&
+        enable_settled && stop_from < 0) begin
       index_low_run = idx_tready === 1'b1 ? 0 : index_low_run + 1;
       if (index_low_run == liveness_limit)
         fail($sformatf("idx_tready low for %0d cycles with beats waiting, while only the ring is in reset", liveness_limit));
@@ -567,8 +602,8 @@ module sgu_top_tb;
     if (idle_checking) begin
       if (act_valid !== '0)
         fail("a link is valid on an idle unit");
-      if (idx_tready !== 1'b1 || fill_tready !== 1'b1)
-        fail("a stream is not ready on an idle, enabled unit");
+      if (idx_tready !== 1'b1)
+        fail("idx_tready low on an idle, enabled unit");
     end
     if (reset_end_edge >= 0 && cycle > reset_end_edge + READY_DEADLINE && !late_ready_reported &&
         !reset_ready_seen_index && idx_tready === 1'b1 && stop_from < 0) begin
@@ -579,11 +614,14 @@ module sgu_top_tb;
     if (reset_end_edge >= 0 && cycle > reset_end_edge && cycle <= reset_end_edge + READY_DEADLINE) begin
       reset_ready_seen_index |= idx_tready === 1'b1;
       reset_ready_seen_fill |= fill_tready === 1'b1;
+      // A fill beat offered before the deadline may hold idx_tready low. A first beat offered three cycles
+      // before it must have seen fill_tready, unless a list may still hold the fence.
       if (cycle == reset_end_edge + READY_DEADLINE && enable_settled && stop_from < 0) begin
-        if (!reset_ready_seen_index && !reset_fill_accepted)
+        if (!reset_ready_seen_index && !(reset_offer_edge >= 0 && reset_offer_edge < cycle))
           fail($sformatf("idx_tready still low %0d cycles after rst_n rose", READY_DEADLINE - 1));
-        if (!reset_ready_seen_fill && !reset_index_accepted)
-          fail($sformatf("fill_tready still low %0d cycles after rst_n rose", READY_DEADLINE - 1));
+        if (!reset_ready_seen_fill && !reset_index_accepted && first_offer_before >= 0 && first_offer_before + 3 <= cycle)
+          fail($sformatf("fill_tready still low %0d cycles after rst_n rose, with a first beat offered %0d cycles before",
+                         READY_DEADLINE - 1, cycle - first_offer_before));
       end
     end
     update_busy_classes();
@@ -630,6 +668,9 @@ module sgu_top_tb;
             tile_forget(k);
       fill_count = 0;
       fill_in_tile = 0;
+      first_offer_edge = -1;
+      enabled_offer_edge = -1;
+      reset_offer_edge = -1;
       if (flush_index_on_reset) begin
         flush_index_on_reset = 0;
         for (int k = 0; k < LINKS; k++)
@@ -649,7 +690,6 @@ module sgu_top_tb;
       reset_ready_seen_index = 0;
       reset_ready_seen_fill = 0;
       reset_index_accepted = 0;
-      reset_fill_accepted = 0;
     end
     rst_previous = rst_n;
   endtask
@@ -1666,14 +1706,15 @@ module sgu_top_tb;
   endtask
 
   // An index buffer is full when the decoder stalls with its read side right at a half, so that
-  // the distributor's credit lets in 128 more words. An empty list first brings both sides of the
-  // drained buffer to the start of a half. With the links held, the slice then gets the first 16
-  // beats of a list, bitmaps that turn dense from word jam_word on, which are left to jam the
-  // decoder. The other 32 beats follow, empty and alternating in format, so the oldest unread word
-  // and the newest differ in format while the buffer stays full. The jam holds a fixed number of
-  // words, so the rounds move jam_word up one at a time, and the first round that gets the credit
-  // back while held is the one whose reads stopped right at the half. One slice is filled at a
-  // time, because the first full slice stops the stream for all.
+  // the distributor's credit lets in 124 more words and the stream stops with four words free. An
+  // empty list first brings both sides of the drained buffer to the start of a half. With the links
+  // held, the slice then gets the first 16 beats of a list, bitmaps that turn dense from word
+  // jam_word on, which are left to jam the decoder. The other 32 beats follow, empty and changing
+  // format every two beats, so the oldest unread word and the newest differ in format while the
+  // buffer stays full. The last beat waits for the links. The jam holds a fixed number of words, so
+  // the rounds move jam_word up one at a time, and the first round that gets the credit back while
+  // held is the one whose reads stopped right at the half. One slice is filled at a time, because
+  // the first full slice stops the stream for all.
   int full_buffer_jam = -1;
 
   task automatic fill_index_buffer(int slice, int jam_word, output bit full);
@@ -1706,7 +1747,7 @@ module sgu_top_tb;
     // Empty beats to the end of the list, until they stop
     beats.delete();
     for (int b = 16; b < 48; b++) begin
-      beat.format = b % 2 == 0;
+      beat.format = b % 4 < 2;
       beat.data = beat.format ? {256{1'b1}} : 256'd0;
       beats.push_back(beat);
     end
@@ -1714,7 +1755,11 @@ module sgu_top_tb;
     start = cycle;
     while (!index_idle() && (cycle < start + 40 || cycle < last_index_accept_edge + 40))
       @(posedge clk);
-    full = index_idle();
+    // Four free words stop the stream, so 17 beats wait without the credit and one with it
+    full = index_queue[slice].size() == 1;
+    if (index_queue[slice].size() != 1 && index_queue[slice].size() != 17)
+      fail($sformatf("slice %0d: the index stream stopped with %0d beats of the list left, expected 1 or 17", slice,
+                     index_queue[slice].size()));
     wait_cycles(20);
     ready_hold_low = 0;
     wait_drained(4);
