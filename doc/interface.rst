@@ -214,12 +214,13 @@ Fill stream rules
 ~~~~~~~~~~~~~~~~~
 
 Between tiles ``fill_tready`` is low, and it rises for a tile's first beat only after that beat is
-offered. The beat is taken in the third cycle after it is first offered at the earliest: the unit
-lowers ``idx_tready`` in the second cycle, so that no list can start in the cycle in which the fence
-is judged, and then raises ``fill_tready`` once every slice named in the beat's ``fill_tdest`` has returned
-``last`` for every list that the unit accepted for it. ``fill_tready`` is also low while the core is
-in reset and just after it (as for ``idx_tready``) and while the stream enable is 0. Within a tile
-the fill stream takes one beat a cycle.
+offered. The fence is judged in a cycle in which ``idx_tready`` is low, so that no list can start in
+it: the unit lowers ``idx_tready`` in the second cycle after the offer and raises ``fill_tready``
+once every slice named in the beat's ``fill_tdest`` has returned ``last`` for every list that the
+unit accepted for it. The beat is thus taken in the third cycle after it is first offered at the
+earliest, or in the second when ``idx_tready`` was already low in the cycle after the offer.
+``fill_tready`` is also low while the core is in reset and just after it (as for ``idx_tready``)
+and while the stream enable is 0. Within a tile the fill stream takes one beat a cycle.
 
 Tile and list fence
 ~~~~~~~~~~~~~~~~~~~
