@@ -348,3 +348,23 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not finished
      - 
      - top-route-6.rst
+   * - top-route-7
+     - sgu_top
+     - rebuilt from synthesis on commit a4b3adf and runs/slice-route-10's tree views; global route at landing
+     - -1.6 after placement; -97.6 after the tree
+     - -32,590 after the tree
+     - -12.7 at FF (one endpoint), +17.9 at SS after the tree
+     - 
+     - not run
+     - 
+     - top-route-7.rst
+   * - slice-route-10
+     - sgu_slice
+     - rebuilt from the tree of runs/slice-route-9's placement with SRAM clock buffers; routed; ECO at landing
+     - -48.3 after the tree; -155.1 extracted
+     - -1,333.7 after the tree; -17,386.7 extracted
+     - -0.3 at FF after the tree; -102.5 extracted (TNS -309.4, scan hops)
+     - none
+     - 0 after 18 passes
+     - 
+     - slice-route-10.rst

@@ -1,0 +1,70 @@
+top-route-7: stream pins to registers, and the stream front fenced at the west end
+==================================================================================
+
+The top rebuilt from synthesis on commit ``a4b3adf`` (a waiting first fill beat drops ``idx_tready``,
+index room judged on registers, ``act_ready`` off the head gate's enable, and the distributor and the
+fill sequencer fenced at the west end of the spine), 8 threads, on slice views written from
+runs/slice-route-10's tree (``SLICE_VIEW_SOURCE=4_cts``), beside that slice's detailed route and ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - fences
+     - collector 14,737 cells, 2,637.6 um2, x 362.1 to 663.7 um; stream front 12,071 cells, 1,697.1 um2,
+       x 1.1 to 195.1 um; both in the spine rows (y 156.6 to 176.0 um) at 45%
+   * - synthesis to placement
+     - 2 min, 2 min, 12 min; setup after placement repair -1.6 ps with ideal clocks (runs/top-route-5
+       -56.5 ps, runs/top-route-6 -85.2 ps)
+   * - tree (42 min)
+     - slice clk pins within 1.1 ps, ring_clk pins within 1.1 ps; top mean 739.0 ps against 732.9 ps
+       (8 and 13 delay buffers, 6 and 5 level buffers); setup repair reached -3.0 ps, then 730 and
+       about 3,950 hold buffers
+   * - after the tree and repair
+     - setup -97.6 ps (TNS -32.6 ns) at SS, +123.5 ps at FF; hold +17.9 ps at SS, -12.7 ps at FF
+       (one endpoint)
+
+Worst setup paths after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - paths
+     - from, to
+   * - -97.6
+     - 8
+     - ``idx_tdata`` to ``beat_data``
+   * - -96.9
+     - 1
+     - ``beat_format`` of slice 3's beat register to ``u_slice_s3/idx_format``
+   * - -92.1
+     - 1
+     - ``fill_tdest`` to ``farthest_taken``
+   * - -84.1
+     - 1
+     - ``rst_n`` to the core reset synchronizer
+   * - -81.4
+     - 2
+     - ``idx_tdest`` to ``free_beats``
+   * - -73.9
+     - 1
+     - ``fill_tvalid`` to ``idx_tready``
+
+The logic of every input cone is now a gate or two, and setup repair met every path before hold
+repair. The misses came back with the hold cells that repair put on the input pins::
+
+   400.0 1188.3 v input external delay
+     3.0 1191.3 v idx_tdata[253] (in)
+   109.7 1301.0 v hold4717/Y (HB4xp67_ASAP7_75t_R)
+    55.9 1356.9 v input363/Y (BUFx2_ASAP7_75t_L)
+   228.7 1585.7 v u_index_distributor/hold4718/Y (HB4xp67_ASAP7_75t_R)
+    45.7 1631.4 v u_index_distributor/_13703_/Y (AO21x1_ASAP7_75t_SL)
+         1631.4 v u_index_distributor/g_slice[4].beat_data[253]$_SDFFCE_PN0P_/D
+
+Hold at FF needs some 45 ps on an input (5% OCV on the clock latency at either end, 8 ps of
+uncertainty), but the repair chose two HB4xp67 cells per path, one before the port buffer and one
+after it driving the eight beat registers, and at SS these take 338 ps. A fixed delay cell of the
+right size at each stream input, placed by the port-buffer step, would give the hold once per pin
+and leave the setup budget; it is not in this run.
