@@ -159,6 +159,7 @@ module sgu_top_tb;
   logic [7:0]  fill_tile_mask = '0;
   longint      first_offer_edge = -1;
   longint      enabled_offer_edge = -1;
+  bit          first_offer_index_low = 0;
   int          tiles_started = 0;
   int          tiles_done = 0;
   int          tile_generation = 0;
@@ -374,6 +375,10 @@ module sgu_top_tb;
 
   // Offers count only while rst_n is high
   task automatic sample_fill_offer();
+    // idx_tready in the cycle after the first offer
+    if (first_offer_edge >= 0 && cycle == first_offer_edge + 1)
+      first_offer_index_low = idx_tready === 1'b0;
+
     if (!(checks_on && rst_n && fill_tvalid && fill_offer >= 0))
       return;
     if (reset_offer_edge < 0)
@@ -383,8 +388,10 @@ module sgu_top_tb;
 
     // The enable reaches the core at no fixed time, so first_offer_edge is the earliest cycle in
     // which the unit may count the offer, and enabled_offer_edge the first in which it must.
-    if (first_offer_edge < 0)
+    if (first_offer_edge < 0) begin
       first_offer_edge = cycle;
+      first_offer_index_low = 0;
+    end
     if (enabled_offer_edge < 0 && enable_settled && stop_from < 0)
       enabled_offer_edge = cycle;
   endtask
@@ -396,10 +403,12 @@ module sgu_top_tb;
       return;
     if (!rst_previous)
       fail("fill beat accepted while rst_n is low");
+    // The earliest offer bounds the take, since the unit may count it from there
     if (fill_offer >= 0 && fill_queue[0].first) begin
-      if (first_offer_edge < 0 || cycle < first_offer_edge + 3)
-        fail($sformatf("first fill beat of a tile taken %0d cycles after it was first offered, before the third",
-                       first_offer_edge < 0 ? 0 : cycle - first_offer_edge));
+      if (first_offer_edge < 0 || cycle < first_offer_edge + (first_offer_index_low ? 2 : 3))
+        fail($sformatf("first fill beat of a tile taken %0d cycles after it was first offered, before the %s",
+                       first_offer_edge < 0 ? 0 : cycle - first_offer_edge,
+                       first_offer_index_low ? "second, with idx_tready low in the cycle after the offer" : "third"));
       first_offer_edge = -1;
       enabled_offer_edge = -1;
     end
