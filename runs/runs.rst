@@ -368,3 +368,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after 18 passes
      - 
      - slice-route-10.rst
+   * - flat-timing-1
+     - both levels, flat
+     - runs/top-route-5 with runs/slice-route-8, routed, no ECO repair
+     - -385.2 at SS
+     - -158,867 at SS
+     - -258.0 at FF, -214.4 at SS; hops: fill +54.2 at FF, ring top to n0 -5.8 at FF
+     - 
+     - 
+     - 
+     - flat-timing-1.rst
