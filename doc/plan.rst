@@ -575,3 +575,8 @@ Changes after the freeze:
        later), and the cones from the stream pins to the fence counters, the release count and the
        beat and spare gate enables made shallow without changing the cycle behaviour
      - runs/top-route-5: every input path from the west pins missed setup by 98 to 146 ps after the tree
+   * - ``a4b3adf``
+     - top only: a waiting first fill beat drops ``idx_tready`` so that the fence is judged on
+       registers, index room judged on registers, ``act_ready`` moved from the head gate's enable to
+       its load select; the specification's stream rules changed with it
+     - runs/top-route-6: ``idx_tdest`` still reached ``fill_tready`` through the fence (-174.7 ps)

@@ -14,26 +14,32 @@ ring and the clock H-tree.
 *sgu_slice after detailed routing (run slice-route-8): the bank columns and the index buffer (white, at
 the west edge of the north strip), M2 to M5 over the two logic channels and the strip.*
 
-This design is **not signed off**. The RTL is frozen (doc/plan.rst, RTL freeze). The slice routes
-clean: 0 detailed-route violations after 22 passes, no global overflow (runs/slice-route-8). Its whole
-sign-off run now passes routing, DRC and LVS; what it still fails is timing, slew and one clock pin's
-slew, each listed in `signoff/pending`. The hold miss there came from a clock step of this flow that
-is fixed, and the slice is being rebuilt from its tree (runs/slice-route-9). The post-route ECO, which
-had exploded because extraction drops the router's patches, now routes a repair to a few hundred
-violations in two passes (runs/eco-2) and is on again at both levels. The top with levelled clock
-subtrees routes clean (0 violations after 8 passes) and has its first GDS (runs/top-route-5); extracted,
-it misses setup by 210.3 ps and hold by 56.7 ps with no ECO repair yet. Its sign-off run and flat
-timing were not done at landing.
+This design is **not signed off**. Both levels route clean and have a GDS (runs/slice-route-8,
+runs/top-route-5), and flat timing has run once across both routed levels at SS and FF: every fill
+hop between neighbouring slices holds, one ring hop misses by 5.8 ps at FF, and both levels still
+miss setup and hold before their ECO repair (runs/flat-timing-1). The slice's SRAM clocks now hang
+on buffers beside their pins, which took the extracted hold misses at the banks from -18.1 ns of
+TNS to none (runs/slice-route-10); its ECO was rerouting at landing.
+
+The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that the runs called
+for: its stream inputs now go straight into registers, and the specification's stream rules and the
+bench follow. With its stream front fenced at the west end of the spine, setup repair after the tree
+met every path, and hold repair's delay cells on the input pins then brought back -97.6 ps
+(runs/top-route-7, in global routing at landing). The top's first whole sign-off run found two flow
+faults, both fixed, and was stopped (runs/top-route-5).
 
 ## Targets and measured results
 
-Bench, mutant and coverage figures come from commit `28ca773`. Flow figures come from the runs named,
+Slice bench, mutant and coverage figures come from commit `28ca773`, the top's from `e3b99b4` (the
+top's RTL and bench changed this far after the freeze). Flow figures come from the runs named,
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
 `3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
 htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on `53fa37a`), from `53fa37a`
 for top-cts-4 and top-route-4, from `df11c2a` to `8992a3a` for slice-route-8 (finished by hand, runs/slice-route-8),
-`b71eeed` for top-route-5 and `7578f43` for slice-route-9. The RTL of all of them is the frozen RTL. The slice's whole sign-off runs were made on the databases of
+`b71eeed` for top-route-5, `7578f43` for slice-route-9, `7e16c91` for slice-route-10, `7bcad51` for
+top-route-6 and `a4b3adf` for top-route-7. The RTL of runs up to top-route-5 and of every slice run
+is the frozen RTL. The slice's whole sign-off runs were made on the databases of
 slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 
 | target | specification | measured | run |
@@ -41,14 +47,14 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | slice throughput | 8 activations a cycle | 8.00 (sustained, conflict-free, 25%) | slice bench `workload`, `signoff run signoff/sgu_slice.toml --only lock,design,bench` |
 | slice latency | at most 12 cycles | 11 | same |
 | random 25% bitmaps, slice | reported | 7.83 a cycle | slice bench `random_bitmaps` |
-| unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, `--only lock,design,bench,mutants,coverage` |
+| unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, `--only bench,coverage` on `e3b99b4` |
 | unit latency | at most 17 cycles | 16 | same |
-| random 25% bitmaps, unit | reported | 62.74 a cycle | top bench `random_bitmaps` |
-| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 606/606, 261/261) | `--only lock,design,bench,mutants,coverage` at each level |
+| random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
+| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level; top `--only bench,coverage` |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 29/30 and 17/20 | same |
-| slice setup, SS | met | -39.5 ps after the tree; -157.4 ps extracted (compactor, routed wires), ECO not run on it | runs/slice-route-8 and its sign-off run; runs/slice-route-9 |
-| slice hold, FF | met | -1.6 ps after the tree; -258.0 ps extracted on slice-route-8 from SRAM clock buffers of a flow step now fixed | runs/slice-route-9; runs/slice-route-8 and its sign-off run |
-| slice clock tree | 240 ps budget inside the slice | mean 368.4 ps before the useful skew, registers 346.8 to 414.8 ps at SS | runs/slice-route-5 |
+| slice setup, SS | met | -48.3 ps after the tree; -155.1 ps extracted (compactor fan-out), -24.2 ps after the ECO's repair, before its reroute | runs/slice-route-10 |
+| slice hold, FF | met | -0.3 ps after the tree; -102.5 ps extracted (TNS -0.31 ns, scan hops), +3.3 ps after the ECO's repair, before its reroute; the banks' -190.3 ps of runs/slice-route-9 gone with the SRAM clock buffers | runs/slice-route-10 |
+| slice clock tree | 240 ps budget inside the slice | mean 365.3 ps, registers 337.6 to 416.9 ps at SS (placement parasitics) | runs/slice-route-10 |
 | slice global route | no overflow | none (M2 56%, M3 59%, M4 34%, M5 21% used) | runs/slice-route-8 |
 | slice detailed route | no violation | 0 after 22 passes (24,603 after the first); sign-off's routing check passes | runs/slice-route-8 and its sign-off run |
 | top detailed route | no violation | 0 after 8 passes (52 gcells of global overflow in the collector's band) | runs/top-route-5 |
@@ -62,14 +68,16 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
-| insertion delay | at most 595 ps | 737.7 ps to the mean register (H-tree 335.7, slice 402) | runs/top-cts-3 |
-| top setup and hold after its tree | met | setup -145.6 ps, TNS -33.1 ns (`rst_n` to the collector and other input budgets); hold +8.2 ps at FF, +13.8 ps at SS | runs/top-route-5 |
+| insertion delay | at most 595 ps | about 696 ps to the mean register (H-tree 330.2 to 331.3, slice 365.3) | runs/top-route-7, runs/slice-route-10 |
+| top setup and hold after its tree | met | setup -97.6 ps, TNS -32.6 ns (hold delay cells on the stream inputs); hold -12.7 ps at FF on one endpoint, +17.9 ps at SS | runs/top-route-7 |
 | top setup and hold, routed, extracted | met | setup -210.3 ps (`rst_n`, `act_data`); hold -56.7 ps, spare words into `out_word`; 1,388 slew and capacitance violations (ECO report, no repair) | runs/top-route-5 |
 | H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
 | slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (structure, crossings, bench, coverage, mutants, gatesim, equiv, rtl, grid, ir, power, sdc, constrained, macros, exceptions among them), and routing, drc and lvs pass but for their pending rows, now removed; slack, clocks (one pin 0.969 ps over), electrical (slew) and record stay open in `signoff/pending` | slice sign-off run on slice-route-8 (runs/slice-route-8-signoff.txt) |
 | slice IR drop | 0.75% in the slice | 0.31% (2.16 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run on slice-route-7 |
 | slice power | reported | 72.0 mW (SRAM power from their views only: an estimate) | slice sign-off run on slice-route-8 |
-| flat timing, top IR drop, hold buffers, top DRC and LVS | see doc/plan.rst | not run on routed databases of both levels | |
+| flat timing, both corners | met, hops between neighbours held | setup -385.2 ps at SS, hold -258.0 ps at FF with neither level's ECO; fill hops +54.2 ps or more at FF, ring hop top to n0 -5.8 ps at FF | runs/flat-timing-1 (top-route-5 with slice-route-8) |
+| top sign-off, whole run | SIGNOFF PASS | stopped in mutants: lvs, macros, corners, placement, size, design and bench pass; slack, electrical, grid and parasitics fail; rtl, structure, crossings, equiv, power and ir ended on a netlist fault now fixed; drc not run | runs/top-route-5 (runs/top-route-5-signoff.txt) |
+| top IR drop, top hold buffers, top DRC | see doc/plan.rst | not run on a routed top | |
 
 ## What is closed and what is open
 
@@ -79,8 +87,8 @@ Closed:
   the review table (doc/design_review.rst) and integration notes (doc/integration.rst).
 - Reference model and generated cases (`model/`, `tests/cases/`), and the Murphi models of the
   bank select pipeline and of the register ring (`make model`).
-- Full-size RTL of both levels, frozen. Both benches pass every run with 100% coverage, and
-  mutants pass at both levels.
+- Full-size RTL of both levels, frozen but for the recorded change to the top's stream inputs
+  (doc/plan.rst, RTL freeze). Both benches pass every run with 100% line and branch coverage.
 - The slice outline from 48% utilization; the slice through placement (east channel fence),
   its clock tree with the root gate sized up, the trim of the delay chains and useful skew on the
   decoder's window registers, with setup and hold repaired to within 17 ps.
@@ -102,6 +110,10 @@ Closed:
 - The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
   register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4); the gated and free
   subtrees below each end buffer levelled to within 4 ps of each other (runs/top-route-5).
+- SRAM clocks: each macro clock pin on a BUFx4 beside it, fed from the register tree in its own
+  channel, so that no clock wire goes round the banks (runs/slice-route-10).
+- Flat timing across both routed levels at SS and FF, with hold on every fill and ring hop between
+  neighbours (runs/flat-timing-1).
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
   scan (`scripts/check_floorplan.tcl`, in CI), four-state reset simulation, scan shift
   simulation, utilization by region, channels, insertion delay and skew across the levels,
@@ -110,25 +122,29 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice timing and slew on extracted parasitics (runs/slice-route-8): setup -157.4 ps in the compactor,
-  where routed wires made stages of 138 to 167 ps; 192 pins over the slew limit at SS on routed detours;
-  hold -258.0 ps from SRAM clock buffers that the new far-sink step placed at each SRAM's centre. The
-  step now takes standard-cell registers only; the slice is rebuilt from its tree (runs/slice-route-9,
-  -39.5 ps of setup and -1.6 ps of hold after the tree) and was in detailed routing at landing, its ECO
-  (design, setup and hold) to follow. Clock slew: one pin 0.969 ps over the 60 ps limit at TT.
-- Slice utilization: 50.6% routed against 48%; the tree, hold cells and repair add 5.2 points where
-  the outline allowed about 4.
-- Insertion delay: 737.7 ps against 595 ps. The H-tree takes 335.7 ps against 330 ps, and the slice's
-  tree about 402 ps against 240 ps.
-- Top timing: setup -145.6 ps after the tree (runs/top-route-5), from -244.0 ps before the clock
-  subtrees below each end buffer were levelled. `rst_n` crosses about 500 um of spine from the west pin
-  to the collector in 484 ps against a budget of 441 ps, with 5% OCV on about 740 ps of clock latency;
-  other input budgets (`idx_tdest`, `fill_tdest`, `fill_tvalid`, `act_ready`) miss likewise. It needs a
-  register stage at the pin (an RTL change with its proof, which also moves reset and handshake timing
-  that the specification gives) or the pin moved; neither is made.
-- The top's whole sign-off run, flat timing across both levels, the ECO repair of the routed top,
-  and the own checks on the routed top; scan shift simulation on the routed top's netlist; the remaining mutant
-  survivors, each listed with its reason in runs/bench-2.rst.
+- Slice timing on extracted parasitics (runs/slice-route-10): setup -155.1 ps in the compactor's
+  `target` fan-out and hold -102.5 ps on a few scan hops before the ECO, whose repair reached -24.2
+  ps and +3.3 ps; its reroute and finishing were running at landing. Clock slew (one pin 0.969 ps over
+  at TT) and slew on 192 pins at SS stand from the sign-off run on runs/slice-route-8.
+- Slice utilization: 50.6% routed against 48% (runs/slice-route-8).
+- Insertion delay: about 696 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
+  slice's tree 365.3 ps against 240 ps.
+- Top timing after the tree: -97.6 ps (runs/top-route-7). The input cones are a gate or two now, but
+  hold repair puts two HB4xp67 cells on each stream input (up to 338 ps at SS, where FF hold needs
+  about 45 ps). One delay cell of the right size per stream input, placed with the port buffers, is
+  the next step. The beat register of slice 3 reaches the slice's `idx_format` pin with -96.9 ps.
+- The top on the current RTL has not been routed, repaired, signed off or timed flat; top-route-7 was
+  in global routing at landing. The top's whole sign-off run on runs/top-route-5 was stopped; its
+  grid, parasitics and netlist faults are fixed in the flow and not yet run again.
+- Flat timing on the current levels, and the ring hop from the top into the north row (-5.8 ps at FF
+  in runs/flat-timing-1).
+- Scan shift simulation on a routed top's netlist; the remaining mutant survivors, each listed with
+  its reason in runs/bench-2.rst.
+- Weak spots of the top bench: no index beat for a named slice arrives in the cycle after a first fill
+  beat is offered (the bench's host keeps the host rules); a first fill beat taken in the second cycle
+  occurs only in the coverage build's traffic, not in a directed case; the top never fills an index
+  buffer completely, so that wrap case is tested in the slice bench only; the bench's latency check
+  stops at 16 cycles where the specification's limit is 17.
 - `signoff/pending` lists the open items by key.
 
 ## Use
@@ -143,7 +159,7 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | `make ci` | lock, model test, slice and top function checks with mutants and coverage, slice flow through placement, floorplan check and its failing case, early sign-off of both levels |
 | `make model` | Murphi models (outside CI) |
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` extracts, reports and repairs slew, setup and hold on the routed database (runs/eco-2) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs slew and hold) |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs slew, setup and hold) |
 | `make slice-image-route`, `top-image` | layout pictures of the routed levels |
 | `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own |
 | `make own-checks` | reset and scan simulations and the physical checks on the final databases |
