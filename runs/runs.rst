@@ -350,12 +350,12 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - top-route-6.rst
    * - top-route-7
      - sgu_top
-     - rebuilt from synthesis on commit a4b3adf and runs/slice-route-10's tree views; global route at landing
+     - rebuilt from synthesis on commit a4b3adf and runs/slice-route-10's tree views; global route; detailed route stopped in its first pass
      - -1.6 after placement; -97.6 after the tree
      - -32,590 after the tree
      - -12.7 at FF (one endpoint), +17.9 at SS after the tree
-     - 
-     - not run
+     - 187 gcells (M4 54, M6 73)
+     - not finished
      - 
      - top-route-7.rst
    * - slice-route-10

@@ -24,6 +24,12 @@ runs/slice-route-10's tree (``SLICE_VIEW_SOURCE=4_cts``), beside that slice's de
    * - after the tree and repair
      - setup -97.6 ps (TNS -32.6 ns) at SS, +123.5 ps at FF; hold +17.9 ps at SS, -12.7 ps at FF
        (one endpoint)
+   * - global route
+     - 22 min; 187 gcells overflowed (M2 24, M3 12, M4 54, M5 16, M6 73, M7 8), against 89 in
+       runs/top-route-6 and 52 in runs/top-route-5
+   * - detailed route
+     - stopped in its first pass (2,676 violations at 20%), since it could not end before landing
+       and global routing had left overflow; the global route database is kept for the next run
 
 Worst setup paths after the tree:
 
@@ -68,3 +74,8 @@ uncertainty), but the repair chose two HB4xp67 cells per path, one before the po
 after it driving the eight beat registers, and at SS these take 338 ps. A fixed delay cell of the
 right size at each stream input, placed by the port-buffer step, would give the hold once per pin
 and leave the setup budget; it is not in this run.
+
+Global routing overflowed in 187 gcells, more than twice as many as before the fences; where they
+lie was not read. The two fences now pack 26,808 cells and their hold buffers into the 19.4 um spine
+at both ends, and the stream front's hold cells, some 4,700, sit mostly on the ``idx_tdata`` pins
+inside its fence.

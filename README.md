@@ -25,7 +25,7 @@ The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that 
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
 bench follow. With its stream front fenced at the west end of the spine, setup repair after the tree
 met every path, and hold repair's delay cells on the input pins then brought back -97.6 ps
-(runs/top-route-7, in global routing at landing). The top's first whole sign-off run found two flow
+(runs/top-route-7, whose global route overflowed in 187 gcells). The top's first whole sign-off run found two flow
 faults, both fixed, and was stopped (runs/top-route-5).
 
 ## Targets and measured results
@@ -133,8 +133,8 @@ Open, with the cause where it is known:
   hold repair puts two HB4xp67 cells on each stream input (up to 338 ps at SS, where FF hold needs
   about 45 ps). One delay cell of the right size per stream input, placed with the port buffers, is
   the next step. The beat register of slice 3 reaches the slice's `idx_format` pin with -96.9 ps.
-- The top on the current RTL has not been routed, repaired, signed off or timed flat; top-route-7 was
-  in global routing at landing. The top's whole sign-off run on runs/top-route-5 was stopped; its
+- The top on the current RTL has not been routed, repaired, signed off or timed flat: top-route-7's
+  global route overflowed in 187 gcells (52 in runs/top-route-5), and its detailed route was stopped. The top's whole sign-off run on runs/top-route-5 was stopped; its
   grid, parasitics and netlist faults are fixed in the flow and not yet run again.
 - Flat timing on the current levels, and the ring hop from the top into the north row (-5.8 ps at FF
   in runs/flat-timing-1).
