@@ -75,7 +75,12 @@ after it driving the eight beat registers, and at SS these take 338 ps. A fixed 
 right size at each stream input, placed by the port-buffer step, would give the hold once per pin
 and leave the setup budget; it is not in this run.
 
-Global routing overflowed in 187 gcells, more than twice as many as before the fences; where they
-lie was not read. The two fences now pack 26,808 cells and their hold buffers into the 19.4 um spine
-at both ends, and the stream front's hold cells, some 4,700, sit mostly on the ``idx_tdata`` pins
-inside its fence.
+Global routing overflowed in 187 gcells, more than twice as many as before the fences. Of the 123
+entries of its congestion report, 58 lie in the spine between x = 350 and 400 um, at the west edge of
+the collector's fence, where the beat words for the eastern slices (``slice_idx_data``) pass the
+collector's links, and 37 in the stream front's fence (x below 200 um), which packs the beat
+registers and most of the hold cells on the ``idx_tdata`` pins. The collector's fence now starts at
+x = 362 um, so the words for slices 2, 3, 6 and 7 cross it inside the 19.4 um spine.
+
+Own checks on this run's global-route database: hold buffers 9.96% of the cell area (601.0 of
+6,033.7 um2, limit 10%), SLVT 26.8% of cells (limit 32%), both before the ECO.
