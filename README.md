@@ -47,11 +47,11 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | slice throughput | 8 activations a cycle | 8.00 (sustained, conflict-free, 25%) | slice bench `workload`, `signoff run signoff/sgu_slice.toml --only lock,design,bench` |
 | slice latency | at most 12 cycles | 11 | same |
 | random 25% bitmaps, slice | reported | 7.83 a cycle | slice bench `random_bitmaps` |
-| unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, `--only bench,coverage` on `e3b99b4` |
+| unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, runs/bench-3 on `e3b99b4` |
 | unit latency | at most 17 cycles | 16 | same |
 | random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
-| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level; top `--only bench,coverage` |
-| mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 29/30 and 17/20 | same |
+| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level (runs/bench-3 for the top) |
+| mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 28/30 and 17/20 on `e3b99b4` (survivors reasoned in runs/bench-2.rst, runs/bench-3.rst) | same |
 | slice setup, SS | met | -48.3 ps after the tree; -155.1 ps extracted (compactor fan-out), -24.2 ps after the ECO's repair, before its reroute | runs/slice-route-10 |
 | slice hold, FF | met | -0.3 ps after the tree; -102.5 ps extracted (TNS -0.31 ns, scan hops), +3.3 ps after the ECO's repair, before its reroute; the banks' -190.3 ps of runs/slice-route-9 gone with the SRAM clock buffers | runs/slice-route-10 |
 | slice clock tree | 240 ps budget inside the slice | mean 365.3 ps, registers 337.6 to 416.9 ps at SS (placement parasitics) | runs/slice-route-10 |
