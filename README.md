@@ -64,7 +64,7 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | SLVT share | at most 32% of cells | slice 2.5% routed (1,600 of 64,774 cells), top 23.8% in global placement | runs/slice-route-8 (`make pd-slvt-slice` on `6_final.odb`), runs/slice-place-3 |
 | hold buffers | under 10% of cell area per level | slice 3.07% routed (234.8 of 7,643.1 um2); top not measured routed | runs/slice-route-8 (`make pd-hold-buffers-slice`) |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
-| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist with the scan_out port buffers (runs/slice-route-8), top on placed netlists | `make scan-sim-slice`, `make scan-sim-top` |
+| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist with the scan_out port buffers (runs/slice-route-8), top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
@@ -138,8 +138,8 @@ Open, with the cause where it is known:
   grid, parasitics and netlist faults are fixed in the flow and not yet run again.
 - Flat timing on the current levels, and the ring hop from the top into the north row (-5.8 ps at FF
   in runs/flat-timing-1).
-- Scan shift simulation on a routed top's netlist; the remaining mutant survivors, each listed with
-  its reason in runs/bench-2.rst.
+- The remaining mutant survivors, each listed with its reason in runs/bench-2.rst and
+  runs/bench-3.rst.
 - Weak spots of the top bench: no index beat for a named slice arrives in the cycle after a first fill
   beat is offered (the bench's host keeps the host rules); a first fill beat taken in the second cycle
   occurs only in the coverage build's traffic, not in a directed case; the top never fills an index
