@@ -182,7 +182,23 @@ set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend droute_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$droute_args
+# The router can stop in a later pass with DRT-1231, a pin without access point on a net that the repair
+# did not touch (runs/slice-route-10, 813 violations left after two passes). The wires of every signal
+# net are then destroyed, the guides kept, and the whole block routed again.
+if {[catch {detailed_route {*}$droute_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $message in the detailed route; wires of $cleared nets destroyed, routed again from the guides"
+  detailed_route {*}$droute_args
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted after the detailed route"
 }
