@@ -39,3 +39,31 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "$moved input port buffers moved to their pins"
+
+# Hold delay at the stream inputs
+# With 5% OCV on about 740 ps of clock latency, an input from the pins needs some 45 ps of delay at FF
+# to hold. Left to repair, the hold cells went in two to a path, one of them after the port buffer
+# driving its fan-out, and took up to 338 ps at SS (runs/top-route-7). One delay cell now sits
+# between each stream input and its port buffer, where it drives a single pin, so the hold delay is
+# paid once per pin. It is dont_touch, so that setup repair leaves it.
+set hold_cell $::env(TOP_INPUT_HOLD_CELL)
+set delayed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(idx_t|fill_t|act_ready|rst_n$)} $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    utl::error FLW 986 "input hold delay: $name drives [llength $iterms] pins, not one port buffer"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set box [$buffer getBBox]
+  set load [get_pins "[$buffer getName]/[[[lindex $iterms 0] getMTerm] getName]"]
+  set cell [insert_buffer -buffer_cell $hold_cell -load_pins $load \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+  [$block findInst [get_full_name $cell]] setDoNotTouch 1
+  incr delayed
+}
+puts "$delayed stream inputs get a $hold_cell ahead of their port buffer"
