@@ -360,7 +360,7 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - top-route-7.rst
    * - slice-route-10
      - sgu_slice
-     - rebuilt from the tree of runs/slice-route-9's placement with SRAM clock buffers; routed; ECO at landing
+     - rebuilt from the tree of runs/slice-route-9's placement with SRAM clock buffers; routed; ECO repair stopped in its detailed route (DRT-1231)
      - -48.3 after the tree; -155.1 extracted
      - -1,333.7 after the tree; -17,386.7 extracted
      - -0.3 at FF after the tree; -102.5 extracted (TNS -309.4, scan hops)

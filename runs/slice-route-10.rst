@@ -22,6 +22,10 @@ now refreshed after each move.
        1 0
    * - ECO report, extracted
      - setup -155.1 ps (TNS -17.4 ns), hold -102.5 ps (TNS -0.31 ns), 238 slew and capacitance violations
+   * - ECO repair (design, setup, hold)
+     - repair_design 112 buffers; setup to -24.2 ps (two endpoints, the index port's data gate enable);
+       hold to +3.3 ps with 376 buffers; 1,126 instances added, resized or moved, 2,390 nets routed
+       again; detailed route 17360, then 813 violations, then stopped in its third pass with DRT-1231
 
 Each bank's clock pin now hangs on a BUFx4 beside it, fed two levels above the nearest register leaf in
 its own channel, for example::
@@ -33,3 +37,15 @@ Extracted, the hold misses at the banks are gone: hold TNS went from -18.1 ns (r
 120 ps of clock skew (``u_snapshot/held[16]`` at 208.0 ps into ``g_channel[1]``'s ``lane_data[59]`` at
 328.2 ps, FF), which the ECO's hold repair takes. Setup is the compactor's ``target`` fan-out again
 (-155.1 ps), as in runs/slice-route-9, where the ECO's setup repair had taken it to -16.9 ps.
+
+The ECO's detailed route stopped on a pin that the repair had not touched::
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 10% with 813 violations.
+   [ERROR DRT-1231] Pin u_front/u_decoder/window_position\[205\]$_DFFE_PP_/SI does not have access point
+   Error: eco.tcl, 185 DRT-1231
+
+So this slice has no ECO-repaired database, no GDS and no sign-off run. Commit ``40d92f2`` makes the
+ECO destroy every signal wire, keep the guides and route the block again when this error comes, the
+remedy that the sign-off command's notes on closing (ASAP7, at 20,000 cells and more) give for it;
+it has not run yet.
