@@ -19,7 +19,8 @@ runs/top-route-5), and flat timing has run once across both routed levels at SS 
 hop between neighbouring slices holds, one ring hop misses by 5.8 ps at FF, and both levels still
 miss setup and hold before their ECO repair (runs/flat-timing-1). The slice's SRAM clocks now hang
 on buffers beside their pins, which took the extracted hold misses at the banks from -18.1 ns of
-TNS to none (runs/slice-route-10); its ECO was rerouting at landing.
+TNS to none (runs/slice-route-10). Its ECO repair stopped in the detailed route on a pin without
+access point; the ECO now routes the block again from the guides in that case, which has not run.
 
 The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that the runs called
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
@@ -52,7 +53,7 @@ slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 | random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level (runs/bench-3 for the top) |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 28/30 and 17/20 on `e3b99b4` (survivors reasoned in runs/bench-2.rst, runs/bench-3.rst) | same |
-| slice setup, SS | met | -48.3 ps after the tree; -155.1 ps extracted (compactor fan-out), -24.2 ps after the ECO's repair, before its reroute | runs/slice-route-10 |
+| slice setup, SS | met | -48.3 ps after the tree; -155.1 ps extracted (compactor fan-out), -24.2 ps after the ECO's repair, whose reroute stopped (DRT-1231) | runs/slice-route-10 |
 | slice hold, FF | met | -0.3 ps after the tree; -102.5 ps extracted (TNS -0.31 ns, scan hops), +3.3 ps after the ECO's repair, before its reroute; the banks' -190.3 ps of runs/slice-route-9 gone with the SRAM clock buffers | runs/slice-route-10 |
 | slice clock tree | 240 ps budget inside the slice | mean 365.3 ps, registers 337.6 to 416.9 ps at SS (placement parasitics) | runs/slice-route-10 |
 | slice global route | no overflow | none (M2 56%, M3 59%, M4 34%, M5 21% used) | runs/slice-route-8 |
@@ -124,7 +125,8 @@ Open, with the cause where it is known:
 
 - Slice timing on extracted parasitics (runs/slice-route-10): setup -155.1 ps in the compactor's
   `target` fan-out and hold -102.5 ps on a few scan hops before the ECO, whose repair reached -24.2
-  ps and +3.3 ps; its reroute and finishing were running at landing. Clock slew (one pin 0.969 ps over
+  ps and +3.3 ps; its detailed route then stopped with DRT-1231, so this slice has no repaired
+  database, GDS or sign-off run. Clock slew (one pin 0.969 ps over
   at TT) and slew on 192 pins at SS stand from the sign-off run on runs/slice-route-8.
 - Slice utilization: 50.6% routed against 48% (runs/slice-route-8).
 - Insertion delay: about 696 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
