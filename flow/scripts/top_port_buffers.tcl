@@ -62,7 +62,8 @@ foreach bterm [$block getBTerms] {
   set box [$buffer getBBox]
   set load [get_pins "[$buffer getName]/[[[lindex $iterms 0] getMTerm] getName]"]
   set cell [insert_buffer -buffer_cell $hold_cell -load_pins $load \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name input_hold_$delayed -net_name input_hold_${delayed}_net]
   [$block findInst [get_full_name $cell]] setDoNotTouch 1
   incr delayed
 }
