@@ -378,3 +378,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 
      - flat-timing-1.rst
+   * - top-route-8
+     - sgu_top
+     - top-route-7 with a delay cell ahead of each stream input's port buffer; placement and tree, stopped in the tree's repair
+     - -64.8 after placement; -281.7 after the tree before repair, -144.1 in repair when stopped
+     - 
+     - not reached
+     - not run
+     - not run
+     - 
+     - top-route-8.rst
