@@ -36,5 +36,5 @@ stream input alike, also on ``idx_tvalid``, whose accept signal fans out through
 eight beat gates, the load selects and the fence counts: its 110 ps or so at SS land on the longest
 input cone, which had fitted before. The run was stopped during its second setup repair, since the
 result was clear and the session was ending. A delay cell only on the data inputs (``idx_tdata``,
-``fill_tdata``), or a smaller one, is the next thing to try; the flow keeps the cell on every stream
-input until then, which the next run must change.
+``fill_tdata``), or a smaller one, is the next thing to try. The step is off in the flow until then (TOP_INPUT_HOLD_CELL empty), so the
+top's placement is that of runs/top-route-7.

@@ -43,12 +43,17 @@ puts "$moved input port buffers moved to their pins"
 # Hold delay at the stream inputs
 # With 5% OCV on about 740 ps of clock latency, an input from the pins needs some 45 ps of delay at FF
 # to hold. Left to repair, the hold cells went in two to a path, one of them after the port buffer
-# driving its fan-out, and took up to 338 ps at SS (runs/top-route-7). One delay cell now sits
-# between each stream input and its port buffer, where it drives a single pin, so the hold delay is
-# paid once per pin. It is dont_touch, so that setup repair leaves it.
-set hold_cell $::env(TOP_INPUT_HOLD_CELL)
+# driving its fan-out, and took up to 338 ps at SS (runs/top-route-7). TOP_INPUT_HOLD_CELL puts one
+# delay cell between each stream input and its port buffer, where it drives a single pin, dont_touch so
+# that setup repair leaves it. An HB4xp67 on every stream input made setup worse (runs/top-route-8), so
+# the setting is empty and the step does nothing.
+set hold_cell [expr {[env_var_exists_and_non_empty TOP_INPUT_HOLD_CELL] ? $::env(TOP_INPUT_HOLD_CELL) : ""}]
 set delayed 0
-foreach bterm [$block getBTerms] {
+set stream_inputs {}
+if {$hold_cell ne ""} {
+  set stream_inputs [$block getBTerms]
+}
+foreach bterm $stream_inputs {
   set name [$bterm getName]
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^(idx_t|fill_t|act_ready|rst_n$)} $name]} {
     continue
@@ -67,4 +72,4 @@ foreach bterm [$block getBTerms] {
   [$block findInst [get_full_name $cell]] setDoNotTouch 1
   incr delayed
 }
-puts "$delayed stream inputs get a $hold_cell ahead of their port buffer"
+puts "$delayed stream inputs get a delay cell ahead of their port buffer"
