@@ -39,7 +39,7 @@ top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for sl
 htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on `53fa37a`), from `53fa37a`
 for top-cts-4 and top-route-4, from `df11c2a` to `8992a3a` for slice-route-8 (finished by hand, runs/slice-route-8),
 `b71eeed` for top-route-5, `7578f43` for slice-route-9, `7e16c91` for slice-route-10, `7bcad51` for
-top-route-6 and `a4b3adf` for top-route-7. The RTL of runs up to top-route-5 and of every slice run
+top-route-6, `a4b3adf` for top-route-7 and `64601c3` for top-route-8. The RTL of runs up to top-route-5 and of every slice run
 is the frozen RTL. The slice's whole sign-off runs were made on the databases of
 slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
 
@@ -133,8 +133,10 @@ Open, with the cause where it is known:
   slice's tree 365.3 ps against 240 ps.
 - Top timing after the tree: -97.6 ps (runs/top-route-7). The input cones are a gate or two now, but
   hold repair puts two HB4xp67 cells on each stream input (up to 338 ps at SS, where FF hold needs
-  about 45 ps). One delay cell of the right size per stream input, placed with the port buffers, is
-  the next step. The beat register of slice 3 reaches the slice's `idx_format` pin with -96.9 ps.
+  about 45 ps). One HB4xp67 ahead of every stream input's port buffer made it worse (runs/top-route-8:
+  -144.1 ps in repair, since `idx_tvalid` feeds a wide cone), so that step is off; a cell on the data
+  inputs only, or a smaller one, is next. The beat register of slice 3 reaches the slice's
+  `idx_format` pin with -96.9 ps.
 - The top on the current RTL has not been routed, repaired, signed off or timed flat: top-route-7's
   global route overflowed in 187 gcells (52 in runs/top-route-5), and its detailed route was stopped. The top's whole sign-off run on runs/top-route-5 was stopped; its
   grid, parasitics and netlist faults are fixed in the flow and not yet run again.
