@@ -16,8 +16,8 @@ The bench figures: ``activations_per_cycle`` 64, ``latency_cycles`` 16, random 2
 (62.74 before), contiguous packets 17.44 (17.69 before). The first fill beat of each tile now waits
 two or three cycles for the fence, which accounts for the small drops.
 
-The bench changed in three steps, each by an engineer who had not written the RTL change, and each
-new check was seen to fail once on a bad case:
+The bench was changed in three steps, each from the specification's text and apart from the RTL
+change, and each new check was seen to fail once on a bad case:
 
 * ``act_valid`` may stay high in the first cycle of a core reset and must be low from the second; a
   word taken in that first cycle is checked in order (core_reset and both_resets failed on all eight
