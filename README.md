@@ -26,8 +26,8 @@ The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that 
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
 bench follow. With its stream front fenced at the west end of the spine, setup repair after the tree
 met every path, and hold repair's delay cells on the input pins then brought back -97.6 ps
-(runs/top-route-7, whose global route overflowed in 187 gcells). The top's first whole sign-off run found two flow
-faults, both fixed, and was stopped (runs/top-route-5).
+(runs/top-route-7, whose global route overflowed in 187 gcells). The top's first whole sign-off run
+found two flow faults, both fixed, and was stopped (runs/top-route-5).
 
 ## Targets and measured results
 
@@ -40,8 +40,10 @@ htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on
 for top-cts-4 and top-route-4, from `df11c2a` to `8992a3a` for slice-route-8 (finished by hand, runs/slice-route-8),
 `b71eeed` for top-route-5, `7578f43` for slice-route-9, `7e16c91` for slice-route-10, `7bcad51` for
 top-route-6, `a4b3adf` for top-route-7 and `64601c3` for top-route-8. The RTL of runs up to top-route-5 and of every slice run
-is the frozen RTL. The slice's whole sign-off runs were made on the databases of
-slice-route-7 and slice-route-8; other `signoff` runs used `--only`.
+is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7 and
+slice-route-8, and the top's one whole run, stopped in its mutant step, on top-route-5; other
+`signoff` runs used `--only`. Flat timing (flat-timing-1) read the routed top-route-5 and
+slice-route-8.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
