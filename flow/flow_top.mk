@@ -82,10 +82,12 @@ $(TOP_STAMPS)/slice-views.key: FORCE | $(TOP_SLICE_PREREQ)
 
 $(TOP_STAMPS)/slice-views.done: $(TOP_STAMPS)/slice-views.key
 	mkdir -p $(TOP_SLICE_VIEWS)
+	rm -f $(TOP_SLICE_VIEWS)/clock_latency.txt
 	VIEW_DB=$(TOP_SLICE_LEF_DB) VIEW_LEF=$(TOP_SLICE_VIEWS)/sgu_slice.lef $(TOP_SLICE_ORFS) RUN_LOG_NAME_STEM=views_lef
 	for corner in SS TT FF; do \
 	  VIEW_DB=$(TOP_SLICE_LIB_DB) VIEW_SDC=$(TOP_SLICE_VIEW_SDC) VIEW_CORNER=$$corner \
 	  VIEW_PROPAGATED=$(TOP_SLICE_VIEW_PROPAGATED) VIEW_SPEF=$(TOP_SLICE_VIEW_SPEF) \
+	  VIEW_LATENCY=$$(if [ $$corner = SS ] && [ $(TOP_SLICE_VIEW_PROPAGATED) = 1 ]; then echo $(TOP_SLICE_VIEWS)/clock_latency.txt; fi) \
 	  VIEW_LIB=$(TOP_SLICE_VIEWS)/sgu_slice_$$(echo $$corner | tr A-Z a-z).lib \
 	    $(TOP_SLICE_ORFS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
@@ -124,7 +126,7 @@ top-report: top-place
 
 # Clock tree, routing and finishing
 TOP_CTS_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_cts.tcl top_post_cts.tcl top_htree_route.tcl) $(CURDIR)/constraints/sgu_top.sdc \
-  $(addprefix $(TOP_SLICE_VIEWS)/, sgu_slice_ss.lib sgu_slice_tt.lib sgu_slice_ff.lib)
+  $(addprefix $(TOP_SLICE_VIEWS)/, sgu_slice_ss.lib sgu_slice_tt.lib sgu_slice_ff.lib) $(wildcard $(TOP_SLICE_VIEWS)/clock_latency.txt)
 TOP_GRT_INPUTS = $(addprefix $(CURDIR)/flow/scripts/, top_pre_grt.tcl grt_incremental.tcl)
 TOP_SLICE_GDS = $(TOP_SLICE_RESULTS)/6_final.gds
 

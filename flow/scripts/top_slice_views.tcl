@@ -62,6 +62,21 @@ if {[env_var_equals VIEW_PROPAGATED 1]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Register latency behind the clock pins
+# The top balances its own registers to the slices' mean register arrival, so the SS view of a slice with
+# a tree also gives that mean, pin to registers, for each clock.
+if {[env_var_exists_and_non_empty VIEW_LATENCY]} {
+  set handle [open $::env(VIEW_LATENCY) w]
+  foreach clock {clk ring_clk} {
+    set latency [mean_clock_arrival $clock]
+    if {$latency <= 0} {
+      error "views: no register arrival on $clock in $::env(VIEW_DB)"
+    }
+    puts $handle [format "%s %.1f" $clock $latency]
+  }
+  close $handle
+}
+
 write_timing_model -library_name sgu_slice_[string tolower $corner] -cell_name sgu_slice $::env(VIEW_LIB)
 
 # Slew limit at the slice pins

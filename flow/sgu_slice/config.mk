@@ -96,9 +96,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # iterations. With -allow_congestion it keeps its routes and marks them usable, so the detailed router
 # takes the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair after global routing is skipped. Repair after the tree leaves the slice within 17 ps, and its repair
-# rounds would each reroute the nets they touch through the kept overflow.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global routes. Repair after the tree met setup within 48 ps on placement
+# parasitics, and extraction then found -155 ps, which the post-route ECO repaired into a placement that
+# no detailed route could clear (runs/slice-route-10). The global route now ends without overflow, so its
+# repair rounds no longer route through congestion.
+export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Finishing

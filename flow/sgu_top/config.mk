@@ -88,14 +88,18 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export TOP_SDC_PATH = $(TOP_ROOT)/constraints/sgu_top.sdc
 export HOLD_SLACK_MARGIN = 10
 
-# The top's registers are balanced to the slices' mean register arrival, which lies this many ps behind
-# the slice clk pin at SS: 390.2 ps after the slice's tree and its trim, and 12.2 ps more for the 896
-# window registers that the useful skew delays by 57.7 ps (runs/slice-route-3, placement parasitics).
-export TOP_SLICE_CLOCK_LATENCY = 402
-
-# The top's ring_clk registers are balanced likewise to the slices' mean ring register arrival, 204.7 ps
-# behind the slice ring_clk pin at SS (runs/slice-route-3).
-export TOP_SLICE_RING_LATENCY = 205
+# The top's registers are balanced to the slices' mean register arrival behind the slice clk and ring_clk
+# pins at SS, which the SS view of a slice with a tree gives (clock_latency.txt). Views without a tree
+# give none, and the figures of runs/slice-route-3 stand in (402 and 205 ps). With the fixed figures the
+# top missed the routed slice-route-10's mean of 365.3 ps by 37 ps.
+TOP_SLICE_LATENCY_FILE = $(SLICE_VIEWS)/clock_latency.txt
+ifneq ($(wildcard $(TOP_SLICE_LATENCY_FILE)),)
+  export TOP_SLICE_CLOCK_LATENCY := $(shell awk '$$1 == "clk" {print $$2}' $(TOP_SLICE_LATENCY_FILE))
+  export TOP_SLICE_RING_LATENCY := $(shell awk '$$1 == "ring_clk" {print $$2}' $(TOP_SLICE_LATENCY_FILE))
+else
+  export TOP_SLICE_CLOCK_LATENCY = 402
+  export TOP_SLICE_RING_LATENCY = 205
+endif
 
 # Delay buffers at the root of clk_top and of ring_top bring each top mean to within 10 ps of its target.
 # Each BUFx2 LVT in the chain adds about 17 ps at SS, less than the 20 ps width of that window, so the last
