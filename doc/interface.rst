@@ -210,6 +210,13 @@ breaks it may overwrite the previous beat to that slice.
   has been written in every slice that the tile names (the fence below). A first beat counts as
   offered only in cycles in which the unit is out of reset and enabled.
 
+The fence ends in a fixed cycle. When a tile's last beat is taken in cycle ``t``, the slice in column
+``c`` of its row (``s0`` and ``n0`` are column 0, ``s3`` and ``n3`` column 3) completes its write in
+cycle ``t+4+c``. ``idx_tready`` is low up to cycle ``t+3+c``, where ``c`` is the highest column that
+``fill_tdest`` names in either row (0 if it names none), and it is high in cycle ``t+4+c`` unless one
+of the other rules above holds it low. For example, a tile for ``s2`` and ``n1`` (``fill_tdest`` =
+0x24) whose last beat is taken in cycle 100 lets ``idx_tready`` rise in cycle 106.
+
 Fill stream rules
 ~~~~~~~~~~~~~~~~~
 
@@ -219,6 +226,12 @@ it: the unit lowers ``idx_tready`` in the second cycle after the offer and raise
 once every slice named in the beat's ``fill_tdest`` has returned ``last`` for every list that the
 unit accepted for it. The beat is thus taken in the third cycle after it is first offered at the
 earliest, or in the second when ``idx_tready`` was already low in the cycle after the offer.
+It is taken at the latest in the third cycle after the offer, or in the cycle after the last word
+with ``last`` that a named slice still owes is taken on its link, whichever is later. The unit counts
+a list as returned when that word enters the collector, so with ``act_ready`` low it may take the
+beat before the word leaves. For example, a first beat for ``s1`` offered in cycle 200 is taken by
+cycle 203 if ``s1`` owes no list, and by cycle 231 if link 1 delivers the end of its last list in
+cycle 230. After a core reset the beat may wait until the ninth cycle after ``rst_n`` rises.
 ``fill_tready`` is also low while the core is in reset and just after it (as for ``idx_tready``)
 and while the stream enable is 0. Within a tile the fill stream takes one beat a cycle.
 
