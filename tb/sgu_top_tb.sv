@@ -150,6 +150,8 @@ module sgu_top_tb;
   int          list_generation [LINKS];
   bit          list_open [LINKS];
   longint      words_since_reset [LINKS];
+  int          open_list_words [LINKS];
+  int          list_words [LINKS][$];
   longint      index_beats_accepted = 0;
   longint      last_index_accept_edge = 0;
 
@@ -163,6 +165,11 @@ module sgu_top_tb;
   bit          first_offer_index_low = 0;
   longint      first_take_delay = -1;
   bit          first_take_index_low = 0;
+  longint      fence_clear_edge = -1;
+  bit          first_take_late = 0;
+  int          first_takes_bounded = 0;
+  int          first_takes_at_bound = 0;
+  int          index_rises_checked = 0;
   longint      last_beat_edge = -1;
   int          last_beat_column = 0;
   int          tiles_started = 0;
@@ -234,6 +241,7 @@ module sgu_top_tb;
     for (int k = 0; k < LINKS; k++) begin
       last_accept[k] = -100;
       words_since_reset[k] = 0;
+      open_list_words[k] = 0;
       list_generation[k] = 0;
       list_open[k] = 0;
       ready_percent[k] = 100;
@@ -278,6 +286,7 @@ module sgu_top_tb;
       sample_links();
       sample_fill();
       sample_index();
+      sample_fence();
       check_streams();
       sample_core_reset();
       if (recording)
@@ -351,6 +360,8 @@ module sgu_top_tb;
         if (case_mode)
           case_check_word(k, word);
         latency = model_check_word(k, word, cycle);
+        if (word[72] && list_words[k].size() > 0)
+          list_words[k].delete(0);
         if (measure_latency) begin
           $display("latency link %0d: %0d cycles", k, latency);
           if (latency > worst_latency)
@@ -416,8 +427,15 @@ module sgu_top_tb;
                        first_offer_index_low ? "second, with idx_tready low in the cycle after the offer" : "third"));
       first_take_delay = first_offer_edge < 0 ? -1 : cycle - first_offer_edge;
       first_take_index_low = first_offer_index_low;
+      if (enabled_offer_edge >= 0) begin
+        first_takes_bounded++;
+        if (fence_clear_edge >= 0 && cycle == first_take_deadline())
+          first_takes_at_bound++;
+      end
       first_offer_edge = -1;
       enabled_offer_edge = -1;
+      fence_clear_edge = -1;
+      first_take_late = 0;
     end
     if (fill_offer < 0 || !rst_n) begin
       // Taken at the edge where reset is sampled, so it may or may not be written
@@ -461,6 +479,53 @@ module sgu_top_tb;
           last_beat_column = k % 4;
     end
   endtask
+
+  // A slice owes a last word for every list it took until that word leaves on its link
+  function automatic bit slice_owes_last(int slice);
+    if (list_open[slice])
+      return 1;
+    foreach (expected[slice][i])
+      if (expected[slice][i].word[72])
+        return 1;
+    return 0;
+  endfunction
+
+  // First cycle, from the one after the offer on, in which no named slice owes a last word. An
+  // index beat can still be taken in the cycle after the offer, and none after it.
+  task automatic sample_fence();
+    if (enabled_offer_edge < 0 || fence_clear_edge >= 0 || cycle < enabled_offer_edge + 1 || fill_queue.size() == 0)
+      return;
+    for (int k = 0; k < LINKS; k++)
+      if (fill_queue[0].mask[k] && slice_owes_last(k))
+        return;
+    fence_clear_edge = cycle;
+  endtask
+
+  // Latest cycle to take a waiting first beat
+  function automatic longint first_take_deadline();
+    longint deadline = enabled_offer_edge + 3;
+    if (fence_clear_edge + 1 > deadline)
+      deadline = fence_clear_edge + 1;
+    if (reset_end_edge + READY_DEADLINE > deadline)
+      deadline = reset_end_edge + READY_DEADLINE;
+    return deadline;
+  endfunction
+
+  // Room in every index buffer is certain while at most 120 words are held beyond the last half
+  // that the slice has surely read. Words of a list count as read once its last word has left.
+  function automatic bit index_room_certain();
+    longint unread;
+    longint read;
+    for (int k = 0; k < LINKS; k++) begin
+      unread = open_list_words[k];
+      foreach (list_words[k][i])
+        unread += list_words[k][i];
+      read = words_since_reset[k] - unread;
+      if (words_since_reset[k] - 64 * (read / 64) > 120)
+        return 0;
+    end
+    return 1;
+  endfunction
 
   // The first beat of a tile waits until the named slices have no beat left of an older list.
   function automatic bit fill_may_start(fill_beat_t beat);
@@ -521,6 +586,11 @@ module sgu_top_tb;
     words_since_reset[slice] += 4;
     beat = index_queue[slice][0];
     index_queue[slice].delete(0);
+    open_list_words[slice] += 4;
+    if (beat.last) begin
+      list_words[slice].push_back(open_list_words[slice]);
+      open_list_words[slice] = 0;
+    end
     if (ordered_stream)
       stream_order.delete(0);
     index_beats_accepted++;
@@ -612,9 +682,24 @@ module sgu_top_tb;
         idx_tready !== 1'b0)
       fail($sformatf("idx_tready high %0d cycles after a tile's last fill beat was taken, before its write in column %0d",
                      cycle - last_beat_edge, last_beat_column));
+    // Only the other idx_tready rules may hold the stream once that write is complete
+    if (last_beat_edge >= 0 && cycle == last_beat_edge + 4 + last_beat_column && !fill_in_tile_before &&
+        (first_offer_before < 0 || first_offer_before >= cycle - 1) && enable_settled && stop_from < 0 &&
+        cycle > reset_end_edge + READY_DEADLINE && index_room_certain()) begin
+      index_rises_checked++;
+      if (idx_tready !== 1'b1)
+        fail($sformatf("idx_tready still low %0d cycles after a tile's last fill beat was taken, after its write in column %0d",
+                       cycle - last_beat_edge, last_beat_column));
+    end
     // An index beat may still be taken in the cycle after the first offer
     if (enabled_offer_before >= 0 && cycle >= enabled_offer_before + 2 && idx_tready !== 1'b0)
       fail("idx_tready high while a tile's first fill beat waits");
+    if (enabled_offer_edge >= 0 && fence_clear_edge >= 0 && enable_settled && stop_from < 0 && !first_take_late &&
+        cycle >= first_take_deadline()) begin
+      first_take_late = 1;
+      fail($sformatf("first fill beat of a tile not taken %0d cycles after its offer, %0d after the named slices' last list ended",
+                     cycle - enabled_offer_edge, cycle - fence_clear_edge));
+    end
     if (!fill_in_tile_before && first_offer_before < 0 && fill_tready !== 1'b0)
       fail("fill_tready high between tiles with no first beat offered");
     if (fill_in_tile_before && fill_tvalid && fill_offer >= 0 && fill_tready !== 1'b1 && enable_settled && stop_from < 0)
@@ -682,6 +767,8 @@ module sgu_top_tb;
       for (int k = 0; k < LINKS; k++) begin
         list_open[k] = 0;
         words_since_reset[k] = 0;
+        open_list_words[k] = 0;
+        list_words[k].delete();
         held[k] = 0;
       end
       for (int i = 0; i < fill_accept_edges.size(); i++)
@@ -697,6 +784,8 @@ module sgu_top_tb;
       fill_in_tile = 0;
       first_offer_edge = -1;
       enabled_offer_edge = -1;
+      fence_clear_edge = -1;
+      first_take_late = 0;
       reset_offer_edge = -1;
       last_beat_edge = -1;
       if (flush_index_on_reset) begin
@@ -1266,6 +1355,8 @@ module sgu_top_tb;
         fail($sformatf("link %0d: %0d words never came", k, expected[k].size()));
     $display("checked %0d index beats, %0d fill beats, %0d ring messages, %0d core and %0d ring resets",
              index_beats_accepted, fill_beats_accepted, ring_messages_checked, core_reset_count, ring_reset_count);
+    $display("fence: %0d first beats taken by their latest cycle, %0d of them in it; idx_tready high %0d times after a tile's write",
+             first_takes_bounded, first_takes_at_bound, index_rises_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
