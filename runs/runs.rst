@@ -428,3 +428,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - hold buffers 9.52%, SLVT 26.1%
      - top-route-11.rst
+   * - bench-5
+     - sgu_top bench
+     - the end of the fence and the latest first fill beat checked; bench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-5.rst
