@@ -212,7 +212,7 @@ breaks it may overwrite the previous beat to that slice.
 
 The fence ends in a fixed cycle. When a tile's last beat is taken in cycle ``t``, the slice in column
 ``c`` of its row (``s0`` and ``n0`` are column 0, ``s3`` and ``n3`` column 3) completes its write in
-cycle ``t+4+c``. ``idx_tready`` is low up to cycle ``t+3+c``, where ``c`` is the highest column that
+cycle ``t+4+c``. ``idx_tready`` is low up to cycle ``t+3+c`` for the highest column ``c`` that
 ``fill_tdest`` names in either row (0 if it names none), and it is high in cycle ``t+4+c`` unless one
 of the other rules above holds it low. For example, a tile for ``s2`` and ``n1`` (``fill_tdest`` =
 0x24) whose last beat is taken in cycle 100 lets ``idx_tready`` rise in cycle 106.
