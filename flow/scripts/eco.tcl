@@ -137,46 +137,91 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires and are routed again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+# Cells beside the changed ones
+# A new or moved cell changes the pin access of the cells that it abuts. With their wires kept, the router
+# could not reach such a pin (DRT-1231 on an untouched scan input) or move the wires beside it, and about
+# 815 violations stayed over 64 passes (runs/slice-route-10). So the cells in the same row within two
+# sites of a changed cell, and in the rows above and below it, lose their wires too.
+proc neighbours {block instances} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set site [[lindex [$block getRows] 0] getSite]
+  set reach [expr {2 * [$site getWidth]}]
+  set height [$site getHeight]
+  set found [dict create]
+  foreach inst $instances {
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    for {set y [expr {[$box yMin] - $height}]} {$y <= [$box yMax]} {incr y $height} {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry x1 x2 other
+        if {$x2 >= $low && $x1 <= $high} {
+          dict set found [$other getName] $other
+        }
+      }
     }
   }
+  return [dict values $found]
 }
-set rerouted 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Nets of the changed cells and their neighbours lose their wires and are routed again
+proc destroy_net_wires {instances} {
+  set nets [dict create]
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
-  incr rerouted
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
 }
-puts "eco: [llength $changed] instances added, resized or moved; $rerouted nets routed again"
+set nearby [neighbours $block $changed]
+set rerouted [destroy_net_wires $nearby]
+puts "eco: [llength $changed] instances added, resized or moved, [llength $nearby] with their neighbours; $rerouted nets routed again"
 
 # Only the nets without wires get guides
 # The database keeps the guides of the main global route for every net. Given guides for all 36,000 nets of
 # the top beside their old wires, the detailed router routed them all again and counted 1.39 million
 # violations in its first pass (runs/top-route-3). So the nets that keep their wires lose their guides, and
 # a plain global route, which leaves nets with wires alone, guides only the nets that lost theirs.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+# The same holds before every later global route, after a detailed route has wired the others.
+proc guide_unrouted {} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
   }
+  puts "eco: guides cleared on $kept nets that keep their wires"
+  global_route -allow_congestion -verbose
 }
-puts "eco: guides cleared on $kept nets that keep their wires"
+
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
-global_route -allow_congestion -verbose
+guide_unrouted
 
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set droute_args [list -output_drc $drc_report -verbose 1]
@@ -209,25 +254,32 @@ proc violation_nets {report} {
 # cell now sits under such a wire, the violation stays through every pass: 816 of them, unchanged over 64
 # passes, in runs/slice-route-10. The nets named in the report lose their wires and get a global route of
 # their own, and the router runs again, up to three rounds.
-# The router can also stop with DRT-1231, a pin without access point on a net that the repair did not
-# touch (runs/slice-route-10, 813 violations left after two passes). Then every signal wire is destroyed
-# and the whole block is routed globally and in detail again.
+# The router can also stop with DRT-1231, a pin without access point. The cell of that pin and its
+# neighbours lose their wires, and the route runs again, up to ten times. Destroying every signal wire
+# instead, as before, routed the block from scratch for two hours and ended where the incremental route
+# had (runs/slice-route-10).
 proc eco_detailed_route {droute_args} {
-  if {[catch {detailed_route {*}$droute_args} message]} {
-    if {![string match *DRT-1231* $message]} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set output ""
+    if {![catch {tee -variable output [list detailed_route {*}$droute_args]} message]} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] || $attempt > 10} {
       error $message
     }
-    set block [ord::get_db_block]
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
     }
-    puts "eco: $message in the detailed route; wires of $cleared nets destroyed, routed again"
-    global_route -allow_congestion -verbose
-    detailed_route {*}$droute_args
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, whose cell $name is not in the database"
+    }
+    set nearby [neighbours $block [list $inst]]
+    set cleared [destroy_net_wires $nearby]
+    puts "eco: DRT-1231 at $pin; wires of $cleared nets on [llength $nearby] cells destroyed, routed again"
+    guide_unrouted
   }
 }
 
@@ -252,7 +304,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   puts "eco: round $round, $violations violations left; wires of $ripped nets destroyed and routed again"
-  global_route -allow_congestion -verbose
+  guide_unrouted
   eco_detailed_route $droute_args
 }
 lassign [violation_nets $drc_report] violations names

@@ -66,7 +66,7 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_fence_release.tcl
 # index pins of slices 2 and 6, and setup after the tree's first repair was -47.6 ps with TNS -0.59 ns,
 # against -78.4 ps and -15.9 ns at 0.45 (runs/top-route-9).
 export TOP_COLLECTOR_FILL = 0.52
-# One delay cell between each stream data input and its port buffer (top_port_buffers.tcl). HB4xp67 LVT
+# One delay cell between each stream input but the valids and its port buffer (top_port_buffers.tcl). HB4xp67 LVT
 # gives 45 ps at FF and 87 ps at SS into 2 fF, the hold that the inputs need with the least setup cost
 # of the delay cells.
 export TOP_INPUT_HOLD_CELL = HB4xp67_ASAP7_75t_L
