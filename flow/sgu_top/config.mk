@@ -114,9 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_pre_grt.tcl
 # collector's fence 30 iterations ran for over two hours and left 15 gcells. Ten iterations are allowed, and
 # with -allow_congestion the remainder goes to the detailed router instead of stopping the stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair after global routing ran for over 20 minutes on the act_data paths of the collector before its
-# fence (runs/top-route-1), so the top goes from the repair after its tree straight to the router.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global routes, as in the slice. It once ran for over 20 minutes on the
+# act_data paths of the collector before its fence (runs/top-route-1), and was skipped from then on.
+export SKIP_INCREMENTAL_REPAIR = 0
 # As in the slice, antenna repair after a global route that kept overflow leaves the routes unusable for
 # the parasitics estimate (EST-0005); the detailed route repairs antennas.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
