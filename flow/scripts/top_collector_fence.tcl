@@ -8,7 +8,7 @@
 # cycle of their own. top_fence_release.tcl removes the fences before legalization, because the repair
 # buffers join no group.
 
-proc spine_fence {name patterns side fill least {start ""}} {
+proc spine_fence {name modules side fill least} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -17,11 +17,11 @@ proc spine_fence {name patterns side fill least {start ""}} {
   set member_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst isFixed] || [$master isBlock] || [$inst getGroup] ne "NULL"} {
+    if {[$inst isFixed] || [$master isBlock]} {
       continue
     }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+    foreach module $modules {
+      if {[string match $module/* [$inst getName]]} {
         lappend members $inst
         set member_area [expr {$member_area + [$master getWidth] * [$master getHeight]}]
         break
@@ -29,7 +29,7 @@ proc spine_fence {name patterns side fill least {start ""}} {
     }
   }
   if {[llength $members] < $least} {
-    utl::error FLW 963 "$name fence: only [llength $members] cells match $patterns"
+    utl::error FLW 963 "$name fence: only [llength $members] cells under $modules"
   }
 
   # Spine rows
@@ -108,7 +108,7 @@ proc spine_fence {name patterns side fill least {start ""}} {
   set boxes {}
   set left $length
   if {$side eq "east"} {
-    set cursor [expr {$start eq "" ? [$core xMax] : $start}]
+    set cursor [$core xMax]
     foreach window [lreverse $merged] {
       lassign $window low high
       if {$left <= 0 || $low >= $cursor} {
@@ -126,7 +126,7 @@ proc spine_fence {name patterns side fill least {start ""}} {
       lappend boxes [list [expr {$cursor - $left}] $cursor]
     }
   } else {
-    set cursor [expr {$start eq "" ? [$core xMin] : $start}]
+    set cursor [$core xMin]
     foreach window $merged {
       lassign $window low high
       if {$left <= 0 || $high <= $cursor} {
@@ -162,20 +162,8 @@ proc spine_fence {name patterns side fill least {start ""}} {
     $name [llength $members] [expr {$member_area / double($dbu * $dbu)}] [join $spans ", "] \
     [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] \
     [expr {100.0 * $member_area / ($length * double($y2 - $y1))}]]
-
-  # Far end of the fence, where the next one on this side starts
-  set ends [concat {*}$boxes]
-  return [expr {$side eq "east" ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
 }
 
-# Link heads at the east edge
-# Each link's head register drives act_data and is loaded under act_ready, both at the east pins. Within
-# the collector's fence the placer put link 0's head next to slice 0's activation pins, 315 um from the
-# east edge, and act_ready[0] missed setup by 97.3 ps (runs/top-route-12). The heads get the east end of
-# the spine to themselves, and the rest of the collector lies west of them.
-set head_end [spine_fence link_heads {u_output_collector/g_link*.u_link_fifo/out_word*} east \
-  $::env(TOP_COLLECTOR_FILL) [expr {8 * 73}]]
-
 # Eight links of eight 73-bit entries; eight 256-bit beat registers
-spine_fence output_collector {u_output_collector/*} east $::env(TOP_COLLECTOR_FILL) [expr {7 * 8 * 73}] $head_end
-spine_fence stream_front {u_index_distributor/* u_fill_sequencer/*} west $::env(TOP_COLLECTOR_FILL) [expr {8 * 256}]
+spine_fence output_collector {u_output_collector} east $::env(TOP_COLLECTOR_FILL) [expr {8 * 8 * 73}]
+spine_fence stream_front {u_index_distributor u_fill_sequencer} west $::env(TOP_COLLECTOR_FILL) [expr {8 * 256}]

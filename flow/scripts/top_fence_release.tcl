@@ -20,13 +20,3 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 966 "released $released cells from the placement fences and removed $halos channel halos"
-
-# The core reset register, held in the middle of the spine for global placement
-set reset_free 0
-foreach inst [$block getInsts] {
-  if {[string match {u_reset_control/core_rst$*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    incr reset_free
-  }
-}
-utl::info FLW 990 "core reset register released: $reset_free"

@@ -56,35 +56,3 @@ puts "$channels channels under a halo"
 # ring_clk trunk and collector fence
 source [file join [file dirname [info script]] top_ring_trunk.tcl]
 source [file join [file dirname [info script]] top_collector_fence.tcl]
-
-# Core reset register in the middle of the spine
-# Its copy of the core reset reaches the stream front at the west end and the collector at the east end.
-# Placed by wire length it stood near the west end, and its 600 um to the collector's links missed setup
-# by 66.1 ps behind eight wire buffers (runs/top-route-12). From the middle, neither end is more than
-# about 330 um away. It is held for global placement only and released with the fences.
-set core [$block getCoreArea]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_y [expr {[[$block getDieArea] yCenter]}]
-set reset_register ""
-foreach inst [$block getInsts] {
-  if {[string match {u_reset_control/core_rst$*} [$inst getName]]} {
-    lappend reset_register $inst
-  }
-}
-if {[llength $reset_register] != 1} {
-  utl::error FLW 987 "core reset register: [llength $reset_register] cells match u_reset_control/core_rst"
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] <= $middle_y && [$box yMax] > $middle_y && [$box xMin] <= $middle_x && [$box xMax] > $middle_x} {
-    set site [[$row getSite] getWidth]
-    set x [expr {[$box xMin] + (($middle_x - [$box xMin]) / $site) * $site}]
-    $reset_register setOrient [$row getOrient]
-    $reset_register setLocation $x [$box yMin]
-    $reset_register setPlacementStatus FIRM
-    utl::info FLW 988 [format "core reset register at (%.3f, %.3f) um" [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  }
-}
-if {![$reset_register isFixed]} {
-  utl::error FLW 989 "core reset register: no row at the middle of the spine"
-}

@@ -44,11 +44,10 @@ puts "$moved input port buffers moved to their pins"
 # With 5% OCV on about 740 ps of clock latency, an input from the pins needs some 45 ps of delay at FF
 # to hold. Left to repair, the hold cells went in two to a path, one of them after the port buffer
 # driving its fan-out, and took up to 338 ps at SS (runs/top-route-7). TOP_INPUT_HOLD_CELL puts one
-# delay cell between each data, dest, user and last pin of both streams and its port buffer, where it
-# drives a single pin. Left to repair, idx_tdest got its delay cell after the port buffer, driving the whole
-# decode at 210 ps (SS), and fill_tlast got two (runs/top-route-12). The valid inputs get none.
-# idx_tvalid's accept signal fans out to every beat gate and fence count, and a fixed cell there made
-# setup worse (runs/top-route-8). The cells are named hold_input_N, so the hold-buffer share counts them.
+# delay cell between each idx_tdata and fill_tdata pin and its port buffer, where it drives a single pin.
+# The valid, dest and last inputs get none. idx_tvalid's accept signal fans out to every beat gate and
+# fence count, and a fixed cell there made setup worse (runs/top-route-8). Their few short paths are left
+# to hold repair. The cells are named hold_input_N, so the hold-buffer share counts them.
 # The cell is not dont_touch. With dont_touch, hold repair stopped (RSZ-3009) where it tried to add delay
 # at a pin whose only load was that cell (runs/top-route-9), and setup repair has no reason to touch
 # these paths.
@@ -60,7 +59,7 @@ if {$hold_cell ne ""} {
 }
 foreach bterm $stream_inputs {
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(idx|fill)_(tdata\[|tdest\[|tlast$|tuser$)} $name]} {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(idx_tdata|fill_tdata)\[} $name]} {
     continue
   }
   set net [$bterm getNet]

@@ -66,7 +66,7 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_fence_release.tcl
 # index pins of slices 2 and 6, and setup after the tree's first repair was -47.6 ps with TNS -0.59 ns,
 # against -78.4 ps and -15.9 ns at 0.45 (runs/top-route-9).
 export TOP_COLLECTOR_FILL = 0.52
-# One delay cell between each stream input but the valids and its port buffer (top_port_buffers.tcl). HB4xp67 LVT
+# One delay cell between each stream data input and its port buffer (top_port_buffers.tcl). HB4xp67 LVT
 # gives 45 ps at FF and 87 ps at SS into 2 fF, the hold that the inputs need with the least setup cost
 # of the delay cells.
 export TOP_INPUT_HOLD_CELL = HB4xp67_ASAP7_75t_L
@@ -114,9 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_pre_grt.tcl
 # collector's fence 30 iterations ran for over two hours and left 15 gcells. Ten iterations are allowed, and
 # with -allow_congestion the remainder goes to the detailed router instead of stopping the stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Timing is repaired again on the global routes, as in the slice. It once ran for over 20 minutes on the
-# act_data paths of the collector before its fence (runs/top-route-1), and was skipped from then on.
-export SKIP_INCREMENTAL_REPAIR = 0
+# Repair after global routing ran for over 20 minutes on the act_data paths of the collector before its
+# fence (runs/top-route-1), so the top goes from the repair after its tree straight to the router.
+export SKIP_INCREMENTAL_REPAIR = 1
 # As in the slice, antenna repair after a global route that kept overflow leaves the routes unusable for
 # the parasitics estimate (EST-0005); the detailed route repairs antennas.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
