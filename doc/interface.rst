@@ -208,7 +208,9 @@ breaks it may overwrite the previous beat to that slice.
   124 of its 128 words,
 * from the second cycle after a tile's first fill beat is first offered until the tile's last beat
   has been written in every slice that the tile names (the fence below). A first beat counts as
-  offered only in cycles in which the unit is out of reset and enabled.
+  offered only in cycles in which the unit is out of reset and enabled (see Fill stream rules). A
+  beat that is still offered when a core reset ends or the enable returns counts as first offered
+  again from then.
 
 The fence ends in a fixed cycle. When a tile's last beat is taken in cycle ``t``, the slice in column
 ``c`` of its row (``s0`` and ``n0`` are column 0, ``s3`` and ``n3`` column 3) completes its write in
@@ -232,8 +234,17 @@ a list as returned when that word enters the collector, so with ``act_ready`` lo
 beat before the word leaves. For example, a first beat for ``s1`` offered in cycle 200 is taken by
 cycle 203 if ``s1`` owes no list, and by cycle 231 if link 1 delivers the end of its last list in
 cycle 230. After a core reset the beat may wait until the ninth cycle after ``rst_n`` rises.
-``fill_tready`` is also low while the core is in reset and just after it (as for ``idx_tready``)
-and while the stream enable is 0. Within a tile the fill stream takes one beat a cycle.
+``fill_tready`` is also low while the core is in reset and just after it, and while the stream
+enable is 0, with the same delays as ``idx_tready``. Within a tile the fill stream takes one beat a
+cycle.
+
+A write to ``CONTROL`` lands in the first ``clk`` cycle that ends no earlier than the ``ring_clk``
+edge at which the controller performs it. After a write of 1 that lands in cycle ``w``, the unit
+counts as enabled from cycle ``w+1``. After a write of 0 it may still count as enabled until the
+streams stop, and the latest cycles above do not apply to a beat that is still waiting when the
+write lands. For example, a first beat that is offered while the enable is 0 and held is taken in
+cycle ``w+3`` or ``w+4`` if no named slice owes a list, because ``idx_tready`` is still low in cycle
+``w+2``. Which of the two it is depends on where the write falls against ``clk``.
 
 Tile and list fence
 ~~~~~~~~~~~~~~~~~~~
@@ -276,7 +287,9 @@ Register ring
 A ring message is one 48-bit word with a valid bit. It enters at ``ring_in``, passes the ring
 controller, ``s0`` to ``s3``, the controller again, ``n0`` to ``n3`` and the controller once more,
 and leaves at ``ring_out`` a fixed number of ``ring_clk`` cycles later. Messages leave in the order
-they entered, one may enter every cycle, and none is dropped outside reset.
+they entered, one may enter every cycle, and none is dropped outside reset. The controller performs
+a message addressed to it at the ``ring_clk`` edge after the one that takes the message on
+``ring_in``.
 
 .. list-table::
    :header-rows: 1
