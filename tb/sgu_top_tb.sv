@@ -205,6 +205,20 @@ module sgu_top_tb;
   bit          late_ready_reported = 0;
   longint      settle_at = -1;
 
+  // Enable as a first beat's offer counts it: 2 enabled, 1 stopping or not known, 0 stopped
+  localparam int ENABLE_STOP_CYCLES = 6;
+  real         enable_write_times [$];
+  bit          enable_write_values [$];
+  int          enable_state = 1;
+  bit          enable_change_pending = 0;
+  bit          enable_change_value = 0;
+  longint      enable_write_edge = -1;
+  real         enable_write_lead_ns = 0.0;
+  longint      disable_write_edge = -1;
+  longint      first_take_edge = -1;
+  longint      first_take_bound = -1;
+  bit          fill_through_reset = 0;
+
   logic [31:0] control_register = 1;
   logic [31:0] controller_scratch = 0;
   logic [31:0] slice_scratch [LINKS];
@@ -280,6 +294,7 @@ module sgu_top_tb;
       rerun_step();
     if (rerun_pass == 0) begin
       fill_in_tile_before = fill_in_tile;
+      sample_enable();
       sample_fill_offer();
       first_offer_before = first_offer_edge;
       enabled_offer_before = enabled_offer_edge;
@@ -389,26 +404,68 @@ module sgu_top_tb;
 
   // Fill driver and monitor
 
+  // CONTROL lands one ring cycle after its message is taken, and the cycle after the clk cycle in
+  // which it lands is the first with the new value. A write of 0 stops the streams within
+  // ENABLE_STOP_CYCLES, and until then an offer may count or not.
+  task automatic sample_enable();
+    if (enable_change_pending) begin
+      enable_change_pending = 0;
+      if (enable_change_value) begin
+        // A beat that waited through the stop counts as first offered from here
+        if (enable_state == 0) begin
+          first_offer_edge = -1;
+          enabled_offer_edge = -1;
+          fence_clear_edge = -1;
+          first_take_late = 0;
+        end
+        enable_state = 2;
+      end else begin
+        enable_state = 1;
+        disable_write_edge = cycle - 1;
+      end
+    end
+    if (enable_state == 1 && disable_write_edge >= 0 && cycle > disable_write_edge + ENABLE_STOP_CYCLES)
+      enable_state = 0;
+    // now_ps() keeps whole nanoseconds in our Verilator, too coarse to place a ring edge in a clk cycle
+    if (enable_write_times.size() > 0 && $realtime >= enable_write_times[0] - 0.0005) begin
+      enable_change_pending = 1;
+      enable_change_value = enable_write_values[0];
+      if (enable_change_value) begin
+        enable_write_edge = cycle;
+        enable_write_lead_ns = $realtime - enable_write_times[0];
+      end
+      enable_write_times.delete(0);
+      enable_write_values.delete(0);
+    end
+  endtask
+
   // Offers count only while rst_n is high
   task automatic sample_fill_offer();
     // idx_tready in the cycle after the first offer
     if (first_offer_edge >= 0 && cycle == first_offer_edge + 1)
       first_offer_index_low = idx_tready === 1'b0;
 
+    // The latest cycle holds only while the unit stays enabled
+    if (enable_state != 2 && enabled_offer_edge >= 0) begin
+      enabled_offer_edge = -1;
+      fence_clear_edge = -1;
+      first_take_late = 0;
+    end
+
     if (!(checks_on && rst_n && fill_tvalid && fill_offer >= 0))
       return;
     if (reset_offer_edge < 0)
       reset_offer_edge = cycle;
-    if (!fill_queue[0].first || (stop_from >= 0 && cycle >= stop_from))
+    if (!fill_queue[0].first || enable_state == 0)
       return;
 
-    // The enable reaches the core at no fixed time, so first_offer_edge is the earliest cycle in
-    // which the unit may count the offer, and enabled_offer_edge the first in which it must.
+    // While the enable is stopping or not known, first_offer_edge is the earliest cycle in which
+    // the unit may count the offer, and enabled_offer_edge the first in which it must.
     if (first_offer_edge < 0) begin
       first_offer_edge = cycle;
       first_offer_index_low = 0;
     end
-    if (enabled_offer_edge < 0 && enable_settled && stop_from < 0)
+    if (enabled_offer_edge < 0 && enable_state == 2)
       enabled_offer_edge = cycle;
   endtask
 
@@ -426,8 +483,11 @@ module sgu_top_tb;
                        first_offer_edge < 0 ? 0 : cycle - first_offer_edge,
                        first_offer_index_low ? "second, with idx_tready low in the cycle after the offer" : "third"));
       first_take_delay = first_offer_edge < 0 ? -1 : cycle - first_offer_edge;
+      first_take_edge = cycle;
       first_take_index_low = first_offer_index_low;
+      first_take_bound = -1;
       if (enabled_offer_edge >= 0) begin
+        first_take_bound = first_take_deadline();
         first_takes_bounded++;
         if (fence_clear_edge >= 0 && cycle == first_take_deadline())
           first_takes_at_bound++;
@@ -540,8 +600,9 @@ module sgu_top_tb;
 
   task automatic drive_fill();
     logic [127:0] junk;
-    // Junk from the second reset cycle on, so that none can be taken as a beat in flight
-    if (core_reset_left > 0 && !rst_n) begin
+    // Junk from the second reset cycle on, so that none can be taken as a beat in flight, unless
+    // a tile is offered through the reset
+    if (core_reset_left > 0 && !rst_n && !(fill_through_reset && fill_queue.size() > 0)) begin
       junk = {$urandom, $urandom, $urandom, $urandom};
       fill_offer = -1;
       fill_tvalid <= 1'b1;
@@ -660,6 +721,8 @@ module sgu_top_tb;
     if (settle_at >= 0 && cycle >= settle_at) begin
       settle_at = -1;
       enable_settled = 1;
+      if (enable_state == 1 && disable_write_edge < 0)
+        enable_state = 2;
     end
     if (!rst_previous) begin
       if (idx_tready !== 1'b0)
@@ -694,7 +757,7 @@ module sgu_top_tb;
     // An index beat may still be taken in the cycle after the first offer
     if (enabled_offer_before >= 0 && cycle >= enabled_offer_before + 2 && idx_tready !== 1'b0)
       fail("idx_tready high while a tile's first fill beat waits");
-    if (enabled_offer_edge >= 0 && fence_clear_edge >= 0 && enable_settled && stop_from < 0 && !first_take_late &&
+    if (enabled_offer_edge >= 0 && fence_clear_edge >= 0 && enable_state == 2 && !first_take_late &&
         cycle >= first_take_deadline()) begin
       first_take_late = 1;
       fail($sformatf("first fill beat of a tile not taken %0d cycles after its offer, %0d after the named slices' last list ended",
@@ -921,6 +984,8 @@ module sgu_top_tb;
               if (message[43]) begin
                 control_register = {31'd0, message[0]};
                 entry.control_write = 1;
+                enable_write_times.push_back($realtime + RING_PERIOD_NS);
+                enable_write_values.push_back(message[0]);
                 if (message[0]) begin
                   stop_from = -1;
                   stop_request = 0;
@@ -986,6 +1051,11 @@ module sgu_top_tb;
         enable_settled = 0;
         settle_at = -1;
         settle_after_ring_reset = 1;
+        enable_write_times.delete();
+        enable_write_values.delete();
+        enable_change_pending = 0;
+        enable_state = 1;
+        disable_write_edge = -1;
       end
       control_register = 1;
     end
@@ -2072,9 +2142,71 @@ module sgu_top_tb;
     end
     traffic_on = 0;
     randomize_ready(100, 100);
+    enable_first_beats();
     read_counters_settled();
     ring_send(0, 0, 2, 0);
     wait_ring_drained();
+  endtask
+
+  // Tiles whose first beat is offered while CONTROL.enable is 0, with a list waiting for a slice
+  // that the tile does not name. In odd rounds a named slice still owes a long dense list, whose
+  // link is held until the enable is written, so that the fence decides the take. The list ends
+  // in empty beats, so its last word finds the link FIFO empty and the take meets its bound.
+  task automatic enable_first_beats();
+    logic [7:0] mask;
+    int owing;
+    longint accepted;
+    string owed;
+    beat_t beats[$];
+    beat_t empty;
+    empty.data = '0;
+    empty.format = 0;
+    empty.last = 0;
+    empty.generation = 0;
+    for (int round = 0; round < 6; round++) begin
+      wait_drained(8);
+      mask = 8'(random_range(1, 254));
+      owing = -1;
+      if (round % 2 == 1) begin
+        owing = random_range(0, 7);
+        mask[owing] = 1'b1;
+        ready_percent[owing] = 0;
+        beats.delete();
+        for (int b = 0; b < 21; b++)
+          beats.push_back(random_beat(DENSE));
+        for (int b = 0; b < 3; b++)
+          beats.push_back(empty);
+        queue_beats(owing, beats);
+        while (index_queue[owing].size() > 0 || list_open[owing])
+          @(posedge clk);
+      end
+      // The write leaves the ring before the next one enters, for the bench's stop check
+      ring_send(0, 1, 0, 0);
+      wait_ring_drained();
+
+      accepted = index_beats_accepted;
+      queue_tile(mask, random_range(1, 8));
+      for (int k = 0; k < LINKS; k++)
+        queue_list(k, MIXED, 1);
+      wait_cycles(random_range(2, 20));
+      if (owing >= 0)
+        ready_percent[owing] = 100;
+      ring_send(0, 1, 0, 1);
+      while (tiles_started < tile_generation)
+        @(posedge clk);
+      if (owing >= 0)
+        owed = $sformatf("slice %0d owing a list", owing);
+      else
+        owed = "no list owed";
+      $display("enable: first beat of tile %02h taken in cycle w+%0d, latest w+%0d, CONTROL.enable written to 1 in cycle w (%0.3f ns before its end), %s",
+               mask, first_take_edge - enable_write_edge, first_take_bound - enable_write_edge, enable_write_lead_ns, owed);
+      if (index_beats_accepted != accepted)
+        fail($sformatf("%0d index beats accepted while a first fill beat waited for the enable",
+                       index_beats_accepted - accepted));
+      while (tiles_done < tile_generation)
+        @(posedge clk);
+    end
+    wait_drained(8);
   endtask
 
   task automatic run_core_reset();
@@ -2121,7 +2253,53 @@ module sgu_top_tb;
     traffic_on = 0;
     randomize_ready(100, 100);
     read_counters_settled();
+    reset_first_beats();
     check_scan_isolation();
+  endtask
+
+  // Tiles whose first beat is offered from the second cycle of a core reset and held past its end,
+  // with a list waiting for a slice that the tile does not name. In the last round CONTROL.enable
+  // is 0 across the reset and written to 1 after it.
+  task automatic reset_first_beats();
+    logic [7:0] mask;
+    longint accepted;
+    bit disabled;
+    for (int round = 0; round < 4; round++) begin
+      wait_drained(8);
+      disabled = round == 3;
+      mask = 8'(random_range(1, 254));
+      if (disabled) begin
+        ring_send(0, 1, 0, 0);
+        wait_ring_drained();
+      end
+
+      fill_through_reset = 1;
+      core_reset_begin(16);
+      queue_tile(mask, random_range(1, 8));
+      for (int k = 0; k < LINKS; k++)
+        queue_list(k, MIXED, 1);
+      core_reset_wait();
+      accepted = index_beats_accepted;
+      if (disabled) begin
+        wait_cycles(random_range(4, 20));
+        ring_send(0, 1, 0, 1);
+      end
+      while (tiles_started < tile_generation)
+        @(posedge clk);
+      fill_through_reset = 0;
+      if (disabled)
+        $display("core reset: first beat of tile %02h taken in cycle w+%0d, CONTROL.enable written to 1 in cycle w (%0.3f ns before its end), %0d cycles after rst_n rose",
+                 mask, first_take_edge - enable_write_edge, enable_write_lead_ns, first_take_edge - reset_end_edge);
+      else
+        $display("core reset: first beat of tile %02h, offered through the reset, taken %0d cycles after rst_n rose",
+                 mask, first_take_edge - reset_end_edge);
+      if (index_beats_accepted != accepted)
+        fail($sformatf("%0d index beats accepted after a core reset while a first fill beat waited",
+                       index_beats_accepted - accepted));
+      while (tiles_done < tile_generation)
+        @(posedge clk);
+    end
+    wait_drained(8);
   endtask
 
   task automatic run_ring_reset();
