@@ -438,3 +438,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 
      - bench-5.rst
+   * - bench-6
+     - sgu_top bench
+     - first fill beats offered while the enable is 0 and across a core reset; bench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-6.rst
