@@ -448,3 +448,23 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 
      - bench-6.rst
+   * - slice-route-11
+     - sgu_slice
+     - rebuilt from an empty folder with repair on the global routes; routed; ECO with neighbour rip-up stopped at 58 violations; finished without repair
+     - -48.3 after the tree; -20.8 at global route; -99.1 extracted
+     - -1,333.7 after the tree; -64.7 at global route; -7,424.5 extracted
+     - +14.4 at FF at global route; +3.8 extracted
+     - none
+     - 0 after 20 passes
+     - 
+     - slice-route-11.rst
+   * - top-route-12
+     - sgu_top
+     - three rebuilds on the slice's own latency: 12a and 12c (tree, global route), 12b (east head fence, reset register in the middle, more delay cells; failed)
+     - -70.2 after the tree (12a); -127.1 (12b)
+     - -34,891 (12a); -84,890 (12b)
+     - -9.9 at FF, +11.1 at SS (12a)
+     - 102 gcells (12c); 6,637 (12b)
+     - not run
+     - hold buffers 8.84%, SLVT 26.6% (12c, global route)
+     - top-route-12.rst
