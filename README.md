@@ -11,32 +11,33 @@ ring and the clock H-tree.
 
 ![sgu_slice routed](runs/img/sgu_slice_route.png)
 
-*sgu_slice after detailed routing (run slice-route-8): the bank columns and the index buffer (white, at
-the west edge of the north strip), M2 to M5 over the two logic channels and the strip.*
+*sgu_slice after detailed routing (run slice-route-11): the bank columns and the index buffer (white,
+at the west edge of the north strip), M2 to M5 over the two logic channels and the strip.*
 
-This design is **not signed off**. Both levels route clean and have a GDS (runs/slice-route-8,
-runs/top-route-5), and flat timing has run once across both routed levels at SS and FF: every fill
-hop between neighbouring slices holds, one ring hop misses by 5.8 ps at FF, and both levels still
-miss setup and hold before their ECO repair (runs/flat-timing-1). The slice's SRAM clocks now hang
-on buffers beside their pins, which took the extracted hold misses at the banks from -18.1 ns of
-TNS to none (runs/slice-route-10). Its ECO repair reaches -24.2 ps of setup and +3.3 ps of hold, but
-no route of the repaired placement gets below about 815 violations, not even a clean one from
-scratch, so this slice has no repaired database yet (runs/slice-route-10).
+This design is **not signed off**. The slice, rebuilt from an empty build folder with timing repair
+on its global routes, routes clean and has a GDS and views from its routed database. Its whole
+sign-off run passes 25 checks (routing, DRC, LVS, clocks and IR drop among them) and leaves two open:
+slack, with setup -99.1 ps in the compactor's fan-out and hold -8.3 ps on two fill hops at FF, and
+slew on 173 pins (runs/slice-route-11). Its ECO repair reaches -22.3 ps, and rerouting the changed
+cells together with their neighbours took that repair's route from a floor of about 815 violations
+to 58, but the router then slowed to seven minutes a pass and was stopped, so the sign-off run reads
+the unrepaired route. The top of runs/top-route-5 routes clean with a GDS on an earlier RTL, and flat
+timing has run once across it and the slice of runs/slice-route-8 (runs/flat-timing-1).
 
 The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that the runs called
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
-bench follow. On that RTL the top now meets hold after its tree at both corners and misses setup by
-47.9 ps on one input cone (runs/top-route-11), where it missed by 97.6 ps with TNS -32.6 ns
-(runs/top-route-7). Three flow changes did it: one delay cell on each stream data input, a 320 ps slew
-limit in the slice views so that the long spine nets to the slices get buffered, and repeaters on the
-way to the end buffers of the top's own branch. Its global route still overflows in 141 gcells, and it
-has not been routed in detail. The top's first whole sign-off run found two flow faults, both fixed,
-and was stopped (runs/top-route-5).
+bench follow. On that RTL and the views of the current slice's tree, the top misses setup after its
+tree by 70.2 ps (TNS -34.9 ns) on its input paths and the core reset's 600 um to the collector, and
+hold by 9.9 ps at FF (runs/top-route-12). Its global route overflows in 102 gcells, and it has not been
+routed in detail. The top now balances its registers to the slice latency that the slice views give.
+The top's first whole sign-off run found two flow faults, both fixed, and was stopped
+(runs/top-route-5).
 
 ## Targets and measured results
 
-Slice bench, mutant and coverage figures come from commit `28ca773`, the top's from `e3b99b4` (the
-top's RTL and bench changed this far after the freeze). Flow figures come from the runs named,
+Slice bench, mutant and coverage figures come from commit `28ca773` and again from the whole sign-off
+run on `d8a3b1c` (same figures), the top's from `e3b99b4` (the top's RTL and bench changed this far
+after the freeze). Flow figures come from the runs named,
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
 `3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
@@ -45,11 +46,13 @@ for top-cts-4 and top-route-4, from `df11c2a` to `8992a3a` for slice-route-8 (fi
 `b71eeed` for top-route-5, `7578f43` for slice-route-9, `7e16c91` for slice-route-10, `7bcad51` for
 top-route-6, `a4b3adf` for top-route-7, `64601c3` for top-route-8, `3a96a0c` for top-route-9,
 `40eb417` (placement) and `14528e7` (tree and global route) for top-route-10a and 10b, `bff9442` and
-`46d5645` for top-route-10c, `4a7e1ac` for top-route-11, and `3519a00` to `4115bb4` for the ECO
-attempts of slice-route-10. The top bench's latest run, bench-4, is on `3a96a0c` with its bench change
-(coverage and mutants) and on `3d2862f` (bench). The RTL of runs up to top-route-5 and of every slice run
-is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7 and
-slice-route-8, and the top's one whole run, stopped in its mutant step, on top-route-5; other
+`46d5645` for top-route-10c, `4a7e1ac` for top-route-11, `3519a00` to `4115bb4` for the ECO
+attempts of slice-route-10, `fac0132` for slice-route-11 up to its route (its ECO attempt on `b754a5f`,
+finished on `2fadcf9`), and `fac0132`, `b754a5f` and `2fadcf9` for top-route-12a, 12b and 12c. The top
+bench's latest runs are bench-5 and bench-6 (bench only, merged in `c9c1cd7` and `d8a3b1c`); its
+coverage and mutants last ran in bench-4, on `3a96a0c`. The RTL of runs up to top-route-5 and of every slice run
+is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7,
+slice-route-8 and slice-route-11 (on `d8a3b1c`, runs/slice-route-11-signoff.txt), and the top's one whole run, stopped in its mutant step, on top-route-5; other
 `signoff` runs used `--only`. Flat timing (flat-timing-1) read the routed top-route-5 and
 slice-route-8.
 
@@ -63,30 +66,30 @@ slice-route-8.
 | random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level (runs/bench-3 for the top) |
 | mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 28/30 and 17/20 on `e3b99b4` (survivors reasoned in runs/bench-2.rst, runs/bench-3.rst) | same |
-| slice setup, SS | met | -48.3 ps after the tree; -155.1 ps extracted (compactor fan-out), -24.2 ps after the ECO's repair, whose routes keep about 815 violations | runs/slice-route-10 |
-| slice hold, FF | met | -0.3 ps after the tree; -102.5 ps extracted (TNS -0.31 ns, scan hops), +3.3 ps after the ECO's repair, before its reroute; the banks' -190.3 ps of runs/slice-route-9 gone with the SRAM clock buffers | runs/slice-route-10 |
-| slice clock tree | 240 ps budget inside the slice | mean 365.3 ps, registers 337.6 to 416.9 ps at SS (placement parasitics) | runs/slice-route-10 |
-| slice global route | no overflow | none (M2 56%, M3 59%, M4 34%, M5 21% used) | runs/slice-route-8 |
-| slice detailed route | no violation | 0 after 22 passes (24,603 after the first); sign-off's routing check passes | runs/slice-route-8 and its sign-off run |
+| slice setup, SS | met | -48.3 ps after the tree; -20.8 ps after repair on the global routes; -99.1 ps extracted and in the whole sign-off run (compactor fan-out, 262 endpoints); -22.3 ps after the ECO's repair, whose route was stopped at 58 violations | runs/slice-route-11 |
+| slice hold, FF | met | +14.4 ps at global route; +3.8 ps extracted by the ECO; -8.3 ps in the whole sign-off run (two fill hops; -0.2 ps at SS on one index input) | runs/slice-route-11 |
+| slice clock tree | 240 ps budget inside the slice | mean register arrival 378.1 ps at SS after the tree (placement parasitics), 386.9 ps in the routed slice's SS view | runs/slice-route-11 |
+| slice global route | no overflow | none (43.3% of the resources used, 621 mm) | runs/slice-route-11 |
+| slice detailed route | no violation | 0 after 20 passes (25,157 after the first); sign-off's routing and DRC checks pass | runs/slice-route-11 and its sign-off run |
 | top detailed route | no violation | 0 after 8 passes (52 gcells of global overflow in the collector's band) | runs/top-route-5 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
-| slice utilization | 48% | 45.4% placed (CI floorplan check), 50.6% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-8 |
+| slice utilization | 48% | 45.4% placed (CI floorplan check), 50.9% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-11 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
-| SLVT share | at most 32% of cells | slice 2.5% routed (1,600 of 64,774 cells), top 26.1% at global route | runs/slice-route-8 (`make pd-slvt-slice` on `6_final.odb`), runs/top-route-11 |
-| hold buffers | under 10% of cell area per level | slice 3.07% routed (234.8 of 7,643.1 um2); top 9.52% at global route (598.1 of 6,280.4 um2, input delay cells included) | runs/slice-route-8 (`make pd-hold-buffers-slice`), runs/top-route-11 |
+| SLVT share | at most 32% of cells | slice 2.7% routed (1,776 of 65,139 cells), top 26.6% at global route | runs/slice-route-11 (`make pd-slvt-slice`), runs/top-route-12c |
+| hold buffers | under 10% of cell area per level | slice 3.32% routed (255.3 of 7,685.6 um2); top 8.84% at global route (550.8 of 6,230.6 um2, input delay cells included) | runs/slice-route-11 (`make pd-hold-buffers-slice`), runs/top-route-12c |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
-| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist with the scan_out port buffers (runs/slice-route-8), top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
+| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist of runs/slice-route-11, top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
-| insertion delay | at most 595 ps | about 696 ps to the mean register (H-tree 330.2 to 331.3, slice 365.3) | runs/top-route-7, runs/slice-route-10 |
-| top setup and hold after its tree | met | setup -47.9 ps, TNS -7.26 ns (`fill_tdest` into `farthest_taken`); hold +9.6 ps at FF, +13.2 ps at SS; -8.1 ps and -16.6 ps at FF without the fence gaps | runs/top-route-11, runs/top-route-10 |
-| top global route | no overflow | 141 gcells (fences with gaps over the slice pins) | runs/top-route-11 |
+| insertion delay | at most 595 ps | about 718 ps to the mean register (H-tree about 331, slice 386.9 routed) | runs/top-route-12, runs/slice-route-11 |
+| top setup and hold after its tree | met | setup -70.2 ps, TNS -34.9 ns (inputs into the link heads and the distributor, core reset to the collector); hold -9.9 ps at FF, +11.1 ps at SS; -47.9 ps and +9.6 ps on the fixed slice latency (runs/top-route-11) | runs/top-route-12a |
+| top global route | no overflow | 102 gcells (fences with gaps over the slice pins) | runs/top-route-12c |
 | top setup and hold, routed, extracted | met | setup -210.3 ps (`rst_n`, `act_data`); hold -56.7 ps, spare words into `out_word`; 1,388 slew and capacitance violations (ECO report, no repair) | runs/top-route-5 |
 | H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
-| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (structure, crossings, bench, coverage, mutants, gatesim, equiv, rtl, grid, ir, power, sdc, constrained, macros, exceptions among them), and routing, drc and lvs pass but for their pending rows, now removed; slack, clocks (one pin 0.969 ps over), electrical (slew) and record stay open in `signoff/pending` | slice sign-off run on slice-route-8 (runs/slice-route-8-signoff.txt) |
-| slice IR drop | 0.75% in the slice | 0.31% (2.16 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run on slice-route-7 |
-| slice power | reported | 72.0 mW (SRAM power from their views only: an estimate) | slice sign-off run on slice-route-8 |
+| slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (routing, drc, lvs, clocks, ir, equiv, crossings, gatesim, bench, coverage and mutants among them); slack and electrical (slew on 173 pins, worst 0.386 ns) open; clocks failed only on its pending row, now removed | slice sign-off run on slice-route-11 (runs/slice-route-11-signoff.txt) |
+| slice IR drop | 0.75% in the slice | 0.39% (2.75 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run on slice-route-11 |
+| slice power | reported | 72.1 mW (SRAM power from their views only: an estimate) | slice sign-off run on slice-route-11 |
 | flat timing, both corners | met, hops between neighbours held | setup -385.2 ps at SS, hold -258.0 ps at FF with neither level's ECO; fill hops +54.2 ps or more at FF, ring hop top to n0 -5.8 ps at FF | runs/flat-timing-1 (top-route-5 with slice-route-8) |
 | top sign-off, whole run | SIGNOFF PASS | stopped in mutants: lvs, macros, corners, placement, size, design and bench pass; slack, electrical, grid and parasitics fail; rtl, structure, crossings, equiv, power and ir ended on a netlist fault now fixed; drc not run | runs/top-route-5 (runs/top-route-5-signoff.txt) |
 | top IR drop, top hold buffers, top DRC | see doc/plan.rst | not run on a routed top | |
@@ -113,12 +116,24 @@ Closed:
 - Slice routability: the index buffer against the west edge of the strip and the crossbar fenced
   between the channel mouths took global routing from 793 overflowed gcells to none (runs/slice-route-7);
   0.096 um between the banks of a column took the detailed route to 0 violations (runs/slice-route-8).
-- Slice routing, DRC and LVS in sign-off: the routed database keeps the router's patches now that the
-  ECO stage writes it before extracting; the sign-off run on runs/slice-route-8 passes routing, DRC (48
-  windows) and LVS. The scan_out ports have their buffers (electrical port_buffers passes).
+- Slice routing, DRC, LVS, clocks and IR drop in sign-off: the whole run on runs/slice-route-11
+  passes routing, DRC (48 windows), LVS, every clock check and IR drop (0.39% against 0.75%). The
+  scan_out ports have their buffers (electrical port_buffers passes).
+- Slice timing repair on the global routes, which the route now allows without overflow: setup -20.8
+  ps and hold +14.4 ps before the detailed route, and hold met after routing without an ECO, where
+  slice-route-10 needed one for -102.5 ps (runs/slice-route-11).
 - Post-route ECO: with the patches kept, a 262-buffer hold repair routed to 247 violations in two
   passes, where it met about 236,000 before (runs/eco-2). The repair runs in a second session from the
-  first one's SPEF, and repairs slew and capacitance too.
+  first one's SPEF, and repairs slew and capacitance too. The cells beside each changed cell are
+  routed again with it, which took a repair's route from a floor of about 815 violations to 58
+  (runs/slice-route-11).
+- Slice views and the top's clock balance: the SS view of a slice with a tree gives its mean register
+  arrival on `clk` and `ring_clk`, and the top balances its own registers to that figure instead of a
+  fixed one (runs/top-route-12).
+- Interface rules for the fence: the cycle in which `idx_tready` rises after a tile, the latest cycle
+  for a tile's first fill beat, and the cycle from which a beat offered while the streams are stopped
+  or the core is in reset counts as offered, each checked by the top bench and seen to fail once
+  (runs/bench-5, runs/bench-6).
 - The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
   register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4); the gated and free
   subtrees below each end buffer levelled to within 4 ps of each other (runs/top-route-5).
@@ -139,26 +154,26 @@ Closed:
 
 Open, with the cause where it is known:
 
-- Slice timing on extracted parasitics (runs/slice-route-10): setup -155.1 ps in the compactor's
-  `target` fan-out and hold -102.5 ps on a few scan hops before the ECO, whose repair reached -24.2
-  ps and +3.3 ps. No route of the repaired placement gets below about 815 violations: neither the
-  incremental ones, nor a route from scratch after DRT-1231 (the ECO now rips up the nets of
-  remaining violations, and on DRT-1231 routes the whole block again). The cause lies in the cells
-  that the repair added, resized or moved, and has not been traced. So this slice has no repaired
-  database, GDS or sign-off run. Clock slew (one pin 0.969 ps over at TT) and slew on 192 pins at SS
-  stand from the sign-off run on runs/slice-route-8.
-- Slice utilization: 50.6% routed against 48% (runs/slice-route-8).
-- Insertion delay: about 696 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
-  slice's tree 365.3 ps against 240 ps.
-- Top timing after the tree: -47.9 ps at SS (runs/top-route-11), the input cone from `fill_tdest`
-  into the fill sequencer's `farthest_taken`, with 530 endpoints missing; without the fence gaps it
-  was -8.1 ps but hold missed by 16.6 ps at FF (runs/top-route-10c). The gaps also stretch the
-  collector's fence west to x = 313 um, away from the east pins.
-- Top global route: 141 gcells of overflow with the fence gaps (runs/top-route-11), most of it in the
-  stream front's box beside the gap over the activation pins of slices 0 and 4. One rebuild at 8
-  threads (runs/top-route-10c) overflowed in 658 gcells, 131 entries of them at the west edge beside
-  slice s0, where the stream pins' port buffers and delay cells, the fill and ring outputs to s0 and n0
-  and their repair buffers meet; that corner was not traced further.
+- Slice timing on extracted parasitics (runs/slice-route-11): setup -99.1 ps in the compactor's
+  `target` fan-out (262 endpoints), which global-route parasitics read some 80 ps short, and hold
+  -8.3 ps at FF on two fill hops. The ECO's repair reached -22.3 ps (the index port's data gate
+  enable stays at about -22 ps in every run), but its route was stopped at 58 violations because each
+  pass took over seven minutes at 33 GB. So the slice's GDS, views and sign-off run are of the
+  unrepaired route. Slew on 173 pins at SS (worst 0.386 ns) is also open.
+- Slice utilization: 50.9% routed against 48% (runs/slice-route-11).
+- Insertion delay: about 718 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
+  slice's tree 386.9 ps (routed) against 240 ps.
+- Top timing after the tree, on the current slice's tree (runs/top-route-12a): setup -70.2 ps at SS
+  with TNS -34.9 ns, on `act_ready` into the link heads (which stand up to 315 um from the east pins),
+  `idx_tdest` behind a delay cell that hold repair put after its port buffer, and the core reset's
+  600 um to the collector; hold -9.9 ps at FF. An input's external delay counts from the reference
+  register's late arrival with no common-path credit against the capture register, so about 73 ps of
+  OCV come off every input path. A fence for the heads at the east edge, the reset register in the
+  middle of the spine and more fixed delay cells each made it worse (runs/top-route-12b) and were taken
+  back. An analysis session reads these paths 25 to 100 ps worse than the flow's own report, with a
+  reference arrival 181 ps later; not traced.
+- Top global route: 102 gcells of overflow with the fence gaps (runs/top-route-12c); 658 gcells
+  without the gaps at the west edge beside slice s0 (runs/top-route-10c), not traced further.
 - The top on the current RTL has not been routed in detail, repaired, signed off or timed flat. The
   top's whole sign-off run on runs/top-route-5 was stopped; its grid, parasitics and netlist faults
   are fixed in the flow and not yet run again.
@@ -168,10 +183,11 @@ Open, with the cause where it is known:
   runs/bench-3.rst.
 - Weak spots of the top bench: the top never fills an index buffer completely, so that wrap case is
   tested in the slice bench only. An index beat for a named slice in the cycle after a tile's first
-  fill beat is offered is not sent, since the specification's fence rules forbid it. The
-  specification gives the earliest cycle in which a first fill beat may be taken but no latest one,
-  and no fixed cycle for `idx_tready` to rise after a tile's last beat is written, so the bench checks
-  only the earliest (runs/bench-4).
+  fill beat is offered is not sent, since the specification's fence rules forbid it. The check of
+  `idx_tready`'s rise after a tile is skipped where the bench cannot rule out the other rules, and the
+  tile at start-up is not checked against its latest cycle (runs/bench-5). No case writes 0 to the
+  enable while a first beat waits, and the specification gives no cycle for `idx_tready` to rise after
+  a write of 1 (runs/bench-6). The top bench's coverage and mutants last ran in bench-4.
 - `signoff/pending` lists the open items by key.
 
 ## Use
@@ -185,10 +201,10 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | `bash .ci/run` | the test command: `make ci` (below), from an empty build folder |
 | `make ci` | lock, model test, slice and top function checks with mutants and coverage, slice flow through placement, floorplan check and its failing case, early sign-off of both levels |
 | `make model` | Murphi models (outside CI) |
-| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` extracts, reports and repairs slew, setup and hold on the routed database (runs/eco-2) |
+| `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-eco`, `slice-final` | the slice's flow by stage; a stage reruns when its inputs' content changes; `slice-eco` extracts, reports and repairs slew, setup and hold on the routed database (runs/eco-2); with `SLICE_ECO_REPAIR=none` it only reports, as for the finished slice of runs/slice-route-11 |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs slew, setup and hold) |
 | `make slice-image-route`, `top-image` | layout pictures of the routed levels |
-| `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own |
+| `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own, and from the SS session the mean register latency behind each clock pin, which the top's clock balance reads |
 | `make own-checks` | reset and scan simulations and the physical checks on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the own checks (hours; outside CI) |
 
