@@ -110,3 +110,22 @@ synchronizer in the first cycle, so a take in ``w+4`` was never seen, and the ``
 latest check fails only when moved by two cycles. The reset take in ``R+7`` lies inside both bounds
 with room, so neither reset bound fails when moved by one. A write of 0 that lands while a first beat
 waits, and the stop window of up to six cycles after it, are not exercised by a directed case.
+
+Coverage run hang
+-----------------
+
+The coverage run of ``signoff run signoff/sgu_top.toml --only lock,design,bench,mutants,coverage`` on
+``3cf791f`` stopped the ``ring`` test on its watchdog::
+
+   ERROR at 53280.444 ns (clk cycle 60001, ring cycle 5327): watchdog: run still going after 60000 cycles
+   state: slice 7: 1 beats queued (generation 7), 167 words expected, list open 1
+
+The coverage build draws other random values. In the sixth round the owed list of 21 dense beats and
+three empty ones (96 words) went to slice 7 with its link held, and the bench waited for every beat
+to be accepted before writing the enable. With the link held the slice stalled and its index buffer
+stopped taking words, so ``idx_tready`` stayed low and the bench waited forever. This is the bench's
+own deadlock, not the unit's: the unit's flow control held as specified. The owed list is now nine
+dense beats and three empty ones (48 words). On the changed bench, bench and coverage pass::
+
+   PASS  bench        16 of 16 items passed, 379 s
+   PASS  coverage     3 of 3 items passed, 501 s

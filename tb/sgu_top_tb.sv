@@ -2152,6 +2152,8 @@ module sgu_top_tb;
   // that the tile does not name. In odd rounds a named slice still owes a long dense list, whose
   // link is held until the enable is written, so that the fence decides the take. The list ends
   // in empty beats, so its last word finds the link FIFO empty and the take meets its bound.
+  // The list is 48 words. With its link held, a 96-word list stopped being accepted once the slice
+  // stalled, and the bench waited for it forever (the ring test of the coverage run).
   task automatic enable_first_beats();
     logic [7:0] mask;
     int owing;
@@ -2172,7 +2174,7 @@ module sgu_top_tb;
         mask[owing] = 1'b1;
         ready_percent[owing] = 0;
         beats.delete();
-        for (int b = 0; b < 21; b++)
+        for (int b = 0; b < 9; b++)
           beats.push_back(random_beat(DENSE));
         for (int b = 0; b < 3; b++)
           beats.push_back(empty);
