@@ -65,103 +65,26 @@ proc spine_fence {name modules side fill least} {
     utl::error FLW 964 "$name fence: no full-width row between the slice rows"
   }
   set length [expr {int(ceil($member_area / $fill / ($y2 - $y1) / $site)) * $site}]
-
-  # Gaps over the slice pins
-  # Where the index or activation pins of a slice came down inside a fence, its cells and the words to
-  # those pins crowded the same gcells: 58 of 123 overflowing entries at the collector's west edge over
-  # the index pins of slices 2 and 6, and 60 over the pins of slices 0, 3, 4 and 7 once the collector
-  # started further east (runs/top-route-7, runs/top-route-10). The fence leaves out each pin group with
-  # 4 um to either side and grows by the same length.
-  set windows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sgu_slice"} {
-      continue
-    }
-    foreach group {idx act} {
-      set low ""
-      set high ""
-      foreach iterm [$inst getITerms] {
-        if {![string match ${group}_* [[$iterm getMTerm] getName]]} {
-          continue
-        }
-        set box [$iterm getBBox]
-        set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
-        set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
-      }
-      if {$low eq ""} {
-        utl::error FLW 967 "$name fence: [$inst getName] has no ${group}_* pin"
-      }
-      lappend windows [list [expr {$low - 4 * $dbu}] [expr {$high + 4 * $dbu}]]
-    }
-  }
-  set merged {}
-  foreach window [lsort -integer -index 0 $windows] {
-    lassign $window low high
-    if {[llength $merged] && $low <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-    } else {
-      lappend merged [list $low $high]
-    }
-  }
-
-  # Boxes from the core's edge inwards, on the site grid
-  set boxes {}
-  set left $length
   if {$side eq "east"} {
-    set cursor [$core xMax]
-    foreach window [lreverse $merged] {
-      lassign $window low high
-      if {$left <= 0 || $low >= $cursor} {
-        continue
-      }
-      set end [expr {max($cursor - $left, $high)}]
-      set end [expr {[$core xMin] + int(ceil(($end - [$core xMin]) / double($site))) * $site}]
-      if {$end < $cursor} {
-        lappend boxes [list $end $cursor]
-        set left [expr {$left - ($cursor - $end)}]
-      }
-      set cursor [expr {[$core xMin] + int(floor(($low - [$core xMin]) / double($site))) * $site}]
-    }
-    if {$left > 0} {
-      lappend boxes [list [expr {$cursor - $left}] $cursor]
-    }
+    set x2 [$core xMax]
+    set x1 [expr {$x2 - $length}]
   } else {
-    set cursor [$core xMin]
-    foreach window $merged {
-      lassign $window low high
-      if {$left <= 0 || $high <= $cursor} {
-        continue
-      }
-      set end [expr {min($cursor + $left, $low)}]
-      set end [expr {[$core xMin] + int(floor(($end - [$core xMin]) / double($site))) * $site}]
-      if {$end > $cursor} {
-        lappend boxes [list $cursor $end]
-        set left [expr {$left - ($end - $cursor)}]
-      }
-      set cursor [expr {[$core xMin] + int(ceil(($high - [$core xMin]) / double($site))) * $site}]
-    }
-    if {$left > 0} {
-      lappend boxes [list $cursor [expr {$cursor + $left}]]
-    }
+    set x1 [$core xMin]
+    set x2 [expr {$x1 + $length}]
   }
 
   # Fence
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  set spans {}
-  foreach box $boxes {
-    lassign $box x1 x2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    lappend spans [format "%.3f-%.3f" [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
-  }
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region ${name}_cells]
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 965 [format "%s fence: %d cells, %.1f um2, in x %s um, y %.3f to %.3f um, %.0f%% filled" \
-    $name [llength $members] [expr {$member_area / double($dbu * $dbu)}] [join $spans ", "] \
-    [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] \
-    [expr {100.0 * $member_area / ($length * double($y2 - $y1))}]]
+  utl::info FLW 965 [format "%s fence: %d cells, %.1f um2, in (%.3f %.3f) to (%.3f %.3f), %.0f%% filled" \
+    $name [llength $members] [expr {$member_area / double($dbu * $dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] \
+    [expr {100.0 * $member_area / (($x2 - $x1) * double($y2 - $y1))}]]
 }
 
 # Eight links of eight 73-bit entries; eight 256-bit beat registers
