@@ -468,3 +468,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - hold buffers 8.84%, SLVT 26.6% (12c, global route)
      - top-route-12.rst
+   * - top-route-13
+     - sgu_top
+     - rebuilt on the routed slice's views, fences without gaps; tree, global route
+     - -8.7 after the tree
+     - -409.5
+     - -26.2 at FF, -21.5 at SS
+     - 505 gcells
+     - not run
+     - hold buffers 9.15%, SLVT 25.7%
+     - top-route-13.rst
