@@ -26,10 +26,11 @@ timing has run once across it and the slice of runs/slice-route-8 (runs/flat-tim
 
 The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that the runs called
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
-bench follow. On that RTL and the views of the current slice's tree, the top misses setup after its
-tree by 70.2 ps (TNS -34.9 ns) on its input paths and the core reset's 600 um to the collector, and
-hold by 9.9 ps at FF (runs/top-route-12). Its global route overflows in 102 gcells, and it has not been
-routed in detail. The top now balances its registers to the slice latency that the slice views give.
+bench follow. On that RTL and the routed slice's views, with its fences back without the gaps over
+the slice pins, the top misses setup after its tree by 8.7 ps (TNS -0.41 ns) and hold by 26.2 ps at FF
+on the fill stream's valid and dest inputs, and its global route overflows in 505 gcells
+(runs/top-route-13). With the gaps it missed setup by 70.2 ps with 102 gcells of overflow
+(runs/top-route-12). It has not been routed in detail. The top now balances its registers to the slice latency that the slice views give.
 The top's first whole sign-off run found two flow faults, both fixed, and was stopped
 (runs/top-route-5).
 
@@ -48,7 +49,8 @@ top-route-6, `a4b3adf` for top-route-7, `64601c3` for top-route-8, `3a96a0c` for
 `40eb417` (placement) and `14528e7` (tree and global route) for top-route-10a and 10b, `bff9442` and
 `46d5645` for top-route-10c, `4a7e1ac` for top-route-11, `3519a00` to `4115bb4` for the ECO
 attempts of slice-route-10, `fac0132` for slice-route-11 up to its route (its ECO attempt on `b754a5f`,
-finished on `2fadcf9`), and `fac0132`, `b754a5f` and `2fadcf9` for top-route-12a, 12b and 12c. The top
+finished on `2fadcf9`), `fac0132`, `b754a5f` and `2fadcf9` for top-route-12a, 12b and 12c, and
+`6817cf6` for top-route-13 (run from its branch before the merge). The top
 bench's latest runs are bench-5 and bench-6 (bench only, merged in `c9c1cd7` and `d8a3b1c`); its
 coverage and mutants last ran in bench-4, on `3a96a0c`. The RTL of runs up to top-route-5 and of every slice run
 is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7,
@@ -75,16 +77,16 @@ slice-route-8.
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
 | slice utilization | 48% | 45.4% placed (CI floorplan check), 50.9% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-11 |
 | channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
-| SLVT share | at most 32% of cells | slice 2.7% routed (1,776 of 65,139 cells), top 26.6% at global route | runs/slice-route-11 (`make pd-slvt-slice`), runs/top-route-12c |
-| hold buffers | under 10% of cell area per level | slice 3.32% routed (255.3 of 7,685.6 um2); top 8.84% at global route (550.8 of 6,230.6 um2, input delay cells included) | runs/slice-route-11 (`make pd-hold-buffers-slice`), runs/top-route-12c |
+| SLVT share | at most 32% of cells | slice 2.7% routed (1,776 of 65,139 cells), top 25.7% at global route | runs/slice-route-11 (`make pd-slvt-slice`), runs/top-route-13 |
+| hold buffers | under 10% of cell area per level | slice 3.32% routed (255.3 of 7,685.6 um2); top 9.15% at global route (586.8 of 6,413.7 um2, input delay cells included) | runs/slice-route-11 (`make pd-hold-buffers-slice`), runs/top-route-13 |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
 | scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist of runs/slice-route-11, top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
 | `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
-| insertion delay | at most 595 ps | about 718 ps to the mean register (H-tree about 331, slice 386.9 routed) | runs/top-route-12, runs/slice-route-11 |
-| top setup and hold after its tree | met | setup -70.2 ps, TNS -34.9 ns (inputs into the link heads and the distributor, core reset to the collector); hold -9.9 ps at FF, +11.1 ps at SS; -47.9 ps and +9.6 ps on the fixed slice latency (runs/top-route-11) | runs/top-route-12a |
-| top global route | no overflow | 102 gcells (fences with gaps over the slice pins) | runs/top-route-12c |
+| insertion delay | at most 595 ps | about 718 ps to the mean register (H-tree about 331, slice 386.9 routed; the top's registers balanced to 720.2 ps) | runs/top-route-13, runs/slice-route-11 |
+| top setup and hold after its tree | met | setup -8.7 ps, TNS -0.41 ns (core reset into a link head); hold -26.2 ps at FF, -21.5 ps at SS (fill stream's valid and dest inputs); with the fence gaps -70.2 ps and -9.9 ps (runs/top-route-12a) | runs/top-route-13 |
+| top global route | no overflow | 505 gcells without the fence gaps (76 report entries at the west edge beside slice s0); 102 with them (runs/top-route-12c) | runs/top-route-13 |
 | top setup and hold, routed, extracted | met | setup -210.3 ps (`rst_n`, `act_data`); hold -56.7 ps, spare words into `out_word`; 1,388 slew and capacitance violations (ECO report, no repair) | runs/top-route-5 |
 | H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
 | slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (routing, drc, lvs, clocks, ir, equiv, crossings, gatesim, bench, coverage and mutants among them); slack and electrical (slew on 173 pins, worst 0.386 ns) open; clocks failed only on its pending row, now removed | slice sign-off run on slice-route-11 (runs/slice-route-11-signoff.txt) |
@@ -163,17 +165,21 @@ Open, with the cause where it is known:
 - Slice utilization: 50.9% routed against 48% (runs/slice-route-11).
 - Insertion delay: about 718 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
   slice's tree 386.9 ps (routed) against 240 ps.
-- Top timing after the tree, on the current slice's tree (runs/top-route-12a): setup -70.2 ps at SS
-  with TNS -34.9 ns, on `act_ready` into the link heads (which stand up to 315 um from the east pins),
-  `idx_tdest` behind a delay cell that hold repair put after its port buffer, and the core reset's
-  600 um to the collector; hold -9.9 ps at FF. An input's external delay counts from the reference
+- Top timing after the tree on the routed slice's views and without the fence gaps (runs/top-route-13):
+  setup -8.7 ps (TNS -0.41 ns, the core reset into a link head), hold -26.2 ps at FF on the fill
+  stream's valid and dest inputs, which get no fixed delay cell. With the gaps (runs/top-route-12a)
+  setup missed by 70.2 ps with TNS -34.9 ns, on `act_ready` into the link heads (which stood up to
+  315 um from the east pins), `idx_tdest` behind a delay cell that hold repair put after its port
+  buffer, and the core reset's 600 um to the collector. An input's external delay counts from the reference
   register's late arrival with no common-path credit against the capture register, so about 73 ps of
   OCV come off every input path. A fence for the heads at the east edge, the reset register in the
   middle of the spine and more fixed delay cells each made it worse (runs/top-route-12b) and were taken
   back. An analysis session reads these paths 25 to 100 ps worse than the flow's own report, with a
   reference arrival 181 ps later; not traced.
-- Top global route: 102 gcells of overflow with the fence gaps (runs/top-route-12c); 658 gcells
-  without the gaps at the west edge beside slice s0 (runs/top-route-10c), not traced further.
+- Top global route: 505 gcells of overflow without the fence gaps (runs/top-route-13), at the west
+  edge beside slice s0 (where the stream pins' port buffers and delay cells and the fill and ring
+  outputs to s0 and n0 meet, as in runs/top-route-10c) and over the index pins of slices 0, 4, 3 and
+  7; 102 gcells with the gaps (runs/top-route-12c).
 - The top on the current RTL has not been routed in detail, repaired, signed off or timed flat. The
   top's whole sign-off run on runs/top-route-5 was stopped; its grid, parasitics and netlist faults
   are fixed in the flow and not yet run again.
