@@ -24,7 +24,8 @@ The Makefile builds every view from a clean checkout. The top's views include th
        with that corner alone, from constraints without a driving cell on ``clk``, so the fast view
        carries the fast clock-to-output. The Liberty sets a default maximum transition of 320 ps, the
        kit's value for the cells behind each slice pin, so that the top buffers its long nets to the
-       slices.
+       slices. With the SS view comes the slice's mean register arrival behind its ``clk`` and
+       ``ring_clk`` pins (``clock_latency.txt``), to which the top balances its own registers.
    * - assembled GDS
      - ``sgu_top`` with the eight slice placements merged
    * - H-tree script
