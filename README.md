@@ -30,9 +30,9 @@ bench follow. On that RTL and the routed slice's views, with its fences back wit
 the slice pins, the top misses setup after its tree by 8.7 ps (TNS -0.41 ns) and hold by 26.2 ps at FF
 on the fill stream's valid and dest inputs, and its global route overflows in 505 gcells
 (runs/top-route-13). With the gaps it missed setup by 70.2 ps with 102 gcells of overflow
-(runs/top-route-12). It has not been routed in detail. The top now balances its registers to the slice latency that the slice views give.
-The top's first whole sign-off run found two flow faults, both fixed, and was stopped
-(runs/top-route-5).
+(runs/top-route-12). It has not been routed in detail. The top now balances its registers to the
+slice latency that the slice views give. The top's first whole sign-off run found two flow faults,
+both fixed, and was stopped (runs/top-route-5).
 
 ## Targets and measured results
 
