@@ -120,3 +120,30 @@ was not run.
    * - whole sign-off run
      - none
      - 25 checks pass; slack and electrical open
+
+A setup margin for the repair on the global routes
+--------------------------------------------------
+
+Because global-route parasitics read the compactor's fan-out some 80 ps short of the extracted
+wires, the repair on the global routes now aims 40 ps above zero (``slice_pre_grt.tcl``, commit
+``196a3a5``). It ran once from this run's tree in a folder of its own, through global route only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global-route parasitics
+     - no margin
+     - 40 ps margin
+   * - endpoints repaired for setup
+     - 355
+     - 1,031 (1,510 cells resized, 66 buffers, 53 removed)
+   * - setup after repair, SS
+     - -20.8 ps, TNS -64.7 ps
+     - -14.1 ps, one endpoint (the index port's data gate enable, which the sign-off run passes by
+       23.0 ps); the compactor's worst endpoint +18.8 ps
+   * - hold at FF after repair
+     - +14.4 ps (276 buffers)
+     - +9.2 ps (292 buffers)
+
+The detailed route and the extraction of that run were not reached before the session's end, so
+whether the margin carries into the extracted figure is not known.
