@@ -126,7 +126,7 @@ A setup margin for the repair on the global routes
 
 Because global-route parasitics read the compactor's fan-out some 80 ps short of the extracted
 wires, the repair on the global routes now aims 40 ps above zero (``slice_pre_grt.tcl``, commit
-``196a3a5``). It ran once from this run's tree in a folder of its own, through global route only:
+``d168b42``). It ran once from this run's tree in a folder of its own, through global route only:
 
 .. list-table::
    :header-rows: 1
