@@ -161,7 +161,9 @@ Open, with the cause where it is known:
   -8.3 ps at FF on two fill hops. The ECO's repair reached -22.3 ps (the index port's data gate
   enable stays at about -22 ps in every run), but its route was stopped at 58 violations because each
   pass took over seven minutes at 33 GB. So the slice's GDS, views and sign-off run are of the
-  unrepaired route. Slew on 173 pins at SS (worst 0.386 ns) is also open.
+  unrepaired route. Slew on 173 pins at SS (worst 0.386 ns) is also open. The repair on the global
+  routes now aims 40 ps above zero, which took the compactor's worst endpoint to +18.8 ps there; that
+  setting has not been routed yet (runs/slice-route-11).
 - Slice utilization: 50.9% routed against 48% (runs/slice-route-11).
 - Insertion delay: about 718 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
   slice's tree 386.9 ps (routed) against 240 ps.
