@@ -59,10 +59,12 @@ TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE)
 # A stage's key lists the hashes of its inputs, its part of config.mk (from one heading to the next, or from
 # the top with no first heading) and the settings, with the key of the stage before it. The key file is
 # rewritten only when that list changes or the stage's result is missing, so the stage runs again only then.
+# The key holds the hashes without the file names, so a checkout or build folder at another path reuses
+# the stages that its content allows.
 # $(call top_key,FILES,FIRST CONFIG HEADING,HEADING AFTER IT,RESULT)
 define top_key
 	@mkdir -p $(TOP_STAMPS)
-	@{ sha256sum $(1); awk -v first='$(2)' -v after='$(3)' 'BEGIN {on = (first == "")} \
+	@{ sha256sum $(1) | cut -d ' ' -f 1; awk -v first='$(2)' -v after='$(3)' 'BEGIN {on = (first == "")} \
 	  $$0 == "# " first {on = 1} $$0 == "# " after {on = 0} on' $(TOP_CONFIG); echo '$(TOP_SETTINGS)'; } > $@.new
 	@if [ -f $(4) ] && cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
