@@ -12,8 +12,3 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 973 "non-default rules taken off $cleared nets"
 
 source [file join [file dirname [info script]] grt_incremental.tcl]
-
-# Setup margin for the repair on the global routes
-# Global-route parasitics read the compactor's target fan-out about 80 ps short of the extracted wires
-# (-20.8 against -99.1 ps, runs/slice-route-11), so the repair here aims 40 ps above zero.
-set ::env(SETUP_SLACK_MARGIN) 40
