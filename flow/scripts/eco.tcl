@@ -62,7 +62,7 @@ if {![env_var_exists_and_non_empty ECO_SPEF]} {
   eco_extract
   lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
   set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
-  set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+  set repair_hold [expr {$hold < $::env(HOLD_SLACK_MARGIN) && "hold" in $repair_kinds}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "eco: $electrical slew and capacitance violations"
   set repair_electrical [expr {$electrical > 0 && "design" in $repair_kinds}]
@@ -88,7 +88,7 @@ foreach corner {slow fast} {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
-set repair_hold [expr {$hold < 0 && "hold" in $repair_kinds}]
+set repair_hold [expr {$hold < $::env(HOLD_SLACK_MARGIN) && "hold" in $repair_kinds}]
 set repair_electrical [expr {"design" in $repair_kinds}]
 
 # Placement before repair: master and origin of every instance, and the status to restore
@@ -105,7 +105,9 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
 }
-if {"hold" in $repair_kinds && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+# Hold is repaired up to the level's margin, not to zero: the slice's fill hops read +3.8 ps here and
+# -8.3 ps in sign-off (runs/slice-route-11).
+if {"hold" in $repair_kinds && [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_SLACK_MARGIN)} {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
     utl::warn FLW 971 "eco hold repair stopped: $message"
   }
