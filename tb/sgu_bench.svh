@@ -55,8 +55,11 @@ longint         worst_latency = 0;
 bit             measure_latency = 0;
 
 // Reporting
+// Read through a variable, because our Verilator truncates $realtime to whole time units when it
+// is multiplied
 function automatic longint now_ps();
-  return longint'($realtime * 1000.0);
+  realtime now_ns = $realtime;
+  return longint'(now_ns * 1000.0);
 endfunction
 
 function automatic void fail(string message);

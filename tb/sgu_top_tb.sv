@@ -207,7 +207,7 @@ module sgu_top_tb;
 
   // Enable as a first beat's offer counts it: 2 enabled, 1 stopping or not known, 0 stopped
   localparam int ENABLE_STOP_CYCLES = 6;
-  real         enable_write_times [$];
+  longint      enable_write_ps [$];
   bit          enable_write_values [$];
   int          enable_state = 1;
   bit          enable_change_pending = 0;
@@ -426,15 +426,14 @@ module sgu_top_tb;
     end
     if (enable_state == 1 && disable_write_edge >= 0 && cycle > disable_write_edge + ENABLE_STOP_CYCLES)
       enable_state = 0;
-    // now_ps() keeps whole nanoseconds in our Verilator, too coarse to place a ring edge in a clk cycle
-    if (enable_write_times.size() > 0 && $realtime >= enable_write_times[0] - 0.0005) begin
+    if (enable_write_ps.size() > 0 && now_ps() >= enable_write_ps[0]) begin
       enable_change_pending = 1;
       enable_change_value = enable_write_values[0];
       if (enable_change_value) begin
         enable_write_edge = cycle;
-        enable_write_lead_ns = $realtime - enable_write_times[0];
+        enable_write_lead_ns = real'(now_ps() - enable_write_ps[0]) / 1000.0;
       end
-      enable_write_times.delete(0);
+      enable_write_ps.delete(0);
       enable_write_values.delete(0);
     end
   endtask
@@ -984,7 +983,7 @@ module sgu_top_tb;
               if (message[43]) begin
                 control_register = {31'd0, message[0]};
                 entry.control_write = 1;
-                enable_write_times.push_back($realtime + RING_PERIOD_NS);
+                enable_write_ps.push_back(now_ps() + longint'(RING_PERIOD_NS * 1000.0));
                 enable_write_values.push_back(message[0]);
                 if (message[0]) begin
                   stop_from = -1;
@@ -1051,7 +1050,7 @@ module sgu_top_tb;
         enable_settled = 0;
         settle_at = -1;
         settle_after_ring_reset = 1;
-        enable_write_times.delete();
+        enable_write_ps.delete();
         enable_write_values.delete();
         enable_change_pending = 0;
         enable_state = 1;
