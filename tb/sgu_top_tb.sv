@@ -7,7 +7,6 @@ module sgu_top_tb;
   `include "sgu_cases.svh"
 
   localparam longint READY_DEADLINE = 9;
-  localparam longint STOP_DELAY = 7;
   localparam longint LATENCY_LIMIT = 16;
 
   // List kinds
@@ -199,7 +198,6 @@ module sgu_top_tb;
 
   bit          enable_settled = 0;
   longint      stop_from = -1;
-  bit          stop_request = 0;
   bit          settle_request = 0;
   bit          settle_after_ring_reset = 0;
   bit          late_ready_reported = 0;
@@ -419,9 +417,11 @@ module sgu_top_tb;
           first_take_late = 0;
         end
         enable_state = 2;
+        stop_from = -1;
       end else begin
         enable_state = 1;
         disable_write_edge = cycle - 1;
+        stop_from = disable_write_edge + ENABLE_STOP_CYCLES;
       end
     end
     if (enable_state == 1 && disable_write_edge >= 0 && cycle > disable_write_edge + ENABLE_STOP_CYCLES)
@@ -730,12 +730,9 @@ module sgu_top_tb;
         fail("fill_tready high while rst_n is low");
       return;
     end
-    if (stop_request) begin
-      stop_request = 0;
-      stop_from = cycle + STOP_DELAY;
-    end
     if (stop_from >= 0 && cycle >= stop_from && (idx_tready !== 1'b0 || fill_tready !== 1'b0))
-      fail("a stream is ready while CONTROL.enable is 0");
+      fail($sformatf("%s ready in cycle w+%0d, CONTROL.enable written to 0 in cycle w",
+                     idx_tready !== 1'b0 ? "idx_tready" : "fill_tready", cycle - disable_write_edge));
     if (fill_in_tile_before && idx_tready !== 1'b0)
       fail("idx_tready high while a tile is being filled");
     // The last beat reaches the slice in column c no sooner than c + 1 cycles after it is taken, and
@@ -951,12 +948,8 @@ module sgu_top_tb;
       else
         check_busy(ring_out_data[31:0], entry.entry_ps);
     end
-    if (entry.control_write) begin
-      if (!entry.message[0])
-        stop_request = 1;
-      else
-        settle_request = 1;
-    end
+    if (entry.control_write && entry.message[0])
+      settle_request = 1;
   endtask
 
   // Builds the message that leaves the ring, as the nodes in ring order would change it.
@@ -985,10 +978,6 @@ module sgu_top_tb;
                 entry.control_write = 1;
                 enable_write_ps.push_back(now_ps() + longint'(RING_PERIOD_NS * 1000.0));
                 enable_write_values.push_back(message[0]);
-                if (message[0]) begin
-                  stop_from = -1;
-                  stop_request = 0;
-                end
                 enable_settled = 0;
                 settle_at = -1;
               end
@@ -1043,7 +1032,6 @@ module sgu_top_tb;
       for (int k = 0; k < LINKS; k++)
         slice_scratch[k] = '0;
       stop_from = -1;
-      stop_request = 0;
       // A reset that finds CONTROL.enable at 1 must not stop the streams at all. One that finds
       // it at 0 brings it back to 1 at no fixed time, so we wait for the end of the reset.
       if (!(enable_settled && control_register[0])) begin
