@@ -213,6 +213,7 @@ module sgu_top_tb;
   longint      enable_write_edge = -1;
   real         enable_write_lead_ns = 0.0;
   longint      disable_write_edge = -1;
+  bit          enable_lands_at_reset_end = 1;
   longint      first_take_edge = -1;
   longint      first_take_bound = -1;
   bit          fill_through_reset = 0;
@@ -1032,9 +1033,14 @@ module sgu_top_tb;
       for (int k = 0; k < LINKS; k++)
         slice_scratch[k] = '0;
       stop_from = -1;
-      // A reset that finds CONTROL.enable at 1 must not stop the streams at all. One that finds
-      // it at 0 brings it back to 1 at no fixed time, so we wait for the end of the reset.
-      if (!(enable_settled && control_register[0])) begin
+      // A reset that finds CONTROL.enable at 1, with every write landed, must not stop the streams
+      // at all. Otherwise it brings the register back to 1, and the bench lands that at its end.
+      if (!enable_settled) begin
+        settle_at = -1;
+        settle_after_ring_reset = 1;
+      end
+      enable_lands_at_reset_end = !(control_register[0] && enable_write_ps.size() == 0 && !enable_change_pending);
+      if (enable_lands_at_reset_end) begin
         enable_settled = 0;
         settle_at = -1;
         settle_after_ring_reset = 1;
@@ -1049,6 +1055,12 @@ module sgu_top_tb;
     if (ring_rst_n && !ring_rst_previous) begin
       ring_take_from = ring_cycle + 3;
       ring_reset_end_ps = now_ps();
+      // CONTROL has held its reset value 1 since the reset began, so the end of the reset is the
+      // latest edge at which it can have changed. It lands there like a write of 1.
+      if (enable_lands_at_reset_end) begin
+        enable_write_ps.push_back(now_ps());
+        enable_write_values.push_back(1'b1);
+      end
     end
     ring_rst_previous = ring_rst_n;
   endtask
