@@ -169,6 +169,7 @@ module sgu_top_tb;
   int          first_takes_bounded = 0;
   int          first_takes_at_bound = 0;
   int          index_rises_checked = 0;
+  int          index_rises_skipped [string];
   longint      last_beat_edge = -1;
   int          last_beat_column = 0;
   int          tiles_started = 0;
@@ -213,7 +214,10 @@ module sgu_top_tb;
   longint      enable_write_edge = -1;
   real         enable_write_lead_ns = 0.0;
   longint      disable_write_edge = -1;
+  longint      disable_landed_edge = -1;
+  bit          enable_holds = 1;
   bit          enable_lands_at_reset_end = 1;
+  longint      enable_release_from = -1;
   longint      first_take_edge = -1;
   longint      first_take_bound = -1;
   bit          fill_through_reset = 0;
@@ -419,10 +423,18 @@ module sgu_top_tb;
         end
         enable_state = 2;
         stop_from = -1;
+        if (enable_holds && enable_release_from < 0) begin
+          enable_release_from = cycle;
+          if (disable_landed_edge >= 0 && disable_landed_edge + ENABLE_STOP_CYCLES + 1 > cycle)
+            enable_release_from = disable_landed_edge + ENABLE_STOP_CYCLES + 1;
+        end
       end else begin
         enable_state = 1;
         disable_write_edge = cycle - 1;
+        disable_landed_edge = cycle - 1;
         stop_from = disable_write_edge + ENABLE_STOP_CYCLES;
+        enable_holds = 1;
+        enable_release_from = -1;
       end
     end
     if (enable_state == 1 && disable_write_edge >= 0 && cycle > disable_write_edge + ENABLE_STOP_CYCLES)
@@ -743,14 +755,8 @@ module sgu_top_tb;
       fail($sformatf("idx_tready high %0d cycles after a tile's last fill beat was taken, before its write in column %0d",
                      cycle - last_beat_edge, last_beat_column));
     // Only the other idx_tready rules may hold the stream once that write is complete
-    if (last_beat_edge >= 0 && cycle == last_beat_edge + 4 + last_beat_column && !fill_in_tile_before &&
-        (first_offer_before < 0 || first_offer_before >= cycle - 1) && enable_settled && stop_from < 0 &&
-        cycle > reset_end_edge + READY_DEADLINE && index_room_certain()) begin
-      index_rises_checked++;
-      if (idx_tready !== 1'b1)
-        fail($sformatf("idx_tready still low %0d cycles after a tile's last fill beat was taken, after its write in column %0d",
-                       cycle - last_beat_edge, last_beat_column));
-    end
+    if (last_beat_edge >= 0 && cycle == last_beat_edge + 4 + last_beat_column)
+      check_index_rise();
     // An index beat may still be taken in the cycle after the first offer
     if (enabled_offer_before >= 0 && cycle >= enabled_offer_before + 2 && idx_tready !== 1'b0)
       fail("idx_tready high while a tile's first fill beat waits");
@@ -796,7 +802,38 @@ module sgu_top_tb;
                          READY_DEADLINE - 1, cycle - first_offer_before));
       end
     end
+    // After a write of 1 the enable may hold the streams for a time that is not specified. Both
+    // streams follow it alike, so the hold is over once either is seen high.
+    if (enable_holds && enable_release_from >= 0 && cycle >= enable_release_from &&
+        (idx_tready === 1'b1 || fill_tready === 1'b1))
+      enable_holds = 0;
     update_busy_classes();
+  endtask
+
+  // Skipped only where another idx_tready rule may hold the stream low
+  task automatic check_index_rise();
+    string held_by = "";
+    if (fill_in_tile_before)
+      held_by = "next tile";
+    else if (first_offer_before >= 0 && first_offer_before < cycle - 1)
+      held_by = "next first beat";
+    else if (enable_holds)
+      held_by = "enable";
+    else if (cycle < reset_end_edge + READY_DEADLINE)
+      held_by = "core reset";
+    else if (!index_room_certain())
+      held_by = "index room";
+    if (held_by != "") begin
+      if (index_rises_skipped.exists(held_by))
+        index_rises_skipped[held_by]++;
+      else
+        index_rises_skipped[held_by] = 1;
+      return;
+    end
+    index_rises_checked++;
+    if (idx_tready !== 1'b1)
+      fail($sformatf("idx_tready still low %0d cycles after a tile's last fill beat was taken, after its write in column %0d",
+                     cycle - last_beat_edge, last_beat_column));
   endtask
 
   // Core reset
@@ -1049,6 +1086,8 @@ module sgu_top_tb;
         enable_change_pending = 0;
         enable_state = 1;
         disable_write_edge = -1;
+        enable_holds = 1;
+        enable_release_from = -1;
       end
       control_register = 1;
     end
@@ -1426,6 +1465,8 @@ module sgu_top_tb;
              index_beats_accepted, fill_beats_accepted, ring_messages_checked, core_reset_count, ring_reset_count);
     $display("fence: %0d first beats taken by their latest cycle, %0d of them in it; idx_tready high %0d times after a tile's write",
              first_takes_bounded, first_takes_at_bound, index_rises_checked);
+    foreach (index_rises_skipped[held_by])
+      $display("fence: rise after a tile's write not checked %0d times, held by %s", index_rises_skipped[held_by], held_by);
     if (errors == 0)
       $display("BENCH PASS");
     else
