@@ -744,8 +744,8 @@ module sgu_top_tb;
       return;
     end
     if (stop_from >= 0 && cycle >= stop_from && (idx_tready !== 1'b0 || fill_tready !== 1'b0))
-      fail($sformatf("%s ready in cycle w+%0d, CONTROL.enable written to 0 in cycle w",
-                     idx_tready !== 1'b0 ? "idx_tready" : "fill_tready", cycle - disable_write_edge));
+      fail($sformatf("idx_tready %b and fill_tready %b in cycle w+%0d, CONTROL.enable written to 0 in cycle w",
+                     idx_tready, fill_tready, cycle - disable_write_edge));
     if (fill_in_tile_before && idx_tready !== 1'b0)
       fail("idx_tready high while a tile is being filled");
     // The last beat reaches the slice in column c no sooner than c + 1 cycles after it is taken, and
