@@ -478,3 +478,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - hold buffers 9.15%, SLVT 25.7%
      - top-route-13.rst
+   * - bench-7
+     - sgu_top bench
+     - exact picoseconds under Verilator, the stop after a write of 0 from its bound, the start-up tile's latest cycle and the rise after a tile; bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-7.rst
