@@ -51,8 +51,8 @@ top-route-6, `a4b3adf` for top-route-7, `64601c3` for top-route-8, `3a96a0c` for
 attempts of slice-route-10, `fac0132` for slice-route-11 up to its route (its ECO attempt on `b754a5f`,
 finished on `2fadcf9`), `fac0132`, `b754a5f` and `2fadcf9` for top-route-12a, 12b and 12c, and
 `6817cf6` for top-route-13 (run from its branch before the merge). The top
-bench's latest runs are bench-5 and bench-6 (bench only, merged in `c9c1cd7` and `d8a3b1c`); its
-coverage and mutants last ran in bench-4, on `3a96a0c`. The RTL of runs up to top-route-5 and of every slice run
+bench's latest run is bench-7, with its coverage and mutants, on `f153d85` (run from its branch
+before the merge). The RTL of runs up to top-route-5 and of every slice run
 is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7,
 slice-route-8 and slice-route-11 (on `d8a3b1c`, runs/slice-route-11-signoff.txt), and the top's one whole run, stopped in its mutant step, on top-route-5; other
 `signoff` runs used `--only`. Flat timing (flat-timing-1) read the routed top-route-5 and
@@ -63,11 +63,11 @@ slice-route-8.
 | slice throughput | 8 activations a cycle | 8.00 (sustained, conflict-free, 25%) | slice bench `workload`, `signoff run signoff/sgu_slice.toml --only lock,design,bench` |
 | slice latency | at most 12 cycles | 11 | same |
 | random 25% bitmaps, slice | reported | 7.83 a cycle | slice bench `random_bitmaps` |
-| unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, runs/bench-3 on `e3b99b4` |
+| unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, runs/bench-7 on `f153d85` |
 | unit latency | at most 17 cycles | 16 | same |
 | random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
-| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level (runs/bench-3 for the top) |
-| mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 28/30 and 17/20 on `e3b99b4` (survivors reasoned in runs/bench-2.rst, runs/bench-3.rst) | same |
+| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 617/617 lines, 269/269 branches on `f153d85`) | `--only lock,design,bench,mutants,coverage` at each level (runs/bench-7 for the top) |
+| mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 28/30 and 17/20 on `f153d85` (survivors reasoned in runs/bench-2.rst, runs/bench-3.rst) | same |
 | slice setup, SS | met | -48.3 ps after the tree; -20.8 ps after repair on the global routes; -99.1 ps extracted and in the whole sign-off run (compactor fan-out, 262 endpoints); -22.3 ps after the ECO's repair, whose route was stopped at 58 violations | runs/slice-route-11 |
 | slice hold, FF | met | +14.4 ps at global route; +3.8 ps extracted by the ECO; -8.3 ps in the whole sign-off run (two fill hops; -0.2 ps at SS on one index input) | runs/slice-route-11 |
 | slice clock tree | 240 ps budget inside the slice | mean register arrival 378.1 ps at SS after the tree (placement parasitics), 386.9 ps in the routed slice's SS view | runs/slice-route-11 |
@@ -135,7 +135,10 @@ Closed:
 - Interface rules for the fence: the cycle in which `idx_tready` rises after a tile, the latest cycle
   for a tile's first fill beat, and the cycle from which a beat offered while the streams are stopped
   or the core is in reset counts as offered, each checked by the top bench and seen to fail once
-  (runs/bench-5, runs/bench-6).
+  (runs/bench-5, runs/bench-6). The stop after a write of 0 to `CONTROL.enable` is checked from the
+  sixth cycle after the write lands, the start-up tile's first beat against its latest cycle, and the
+  rise after a tile wherever no other rule may hold the stream, on exact picosecond times under
+  Verilator (runs/bench-7).
 - The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
   register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4); the gated and free
   subtrees below each end buffer levelled to within 4 ps of each other (runs/top-route-5).
@@ -191,11 +194,13 @@ Open, with the cause where it is known:
   runs/bench-3.rst.
 - Weak spots of the top bench: the top never fills an index buffer completely, so that wrap case is
   tested in the slice bench only. An index beat for a named slice in the cycle after a tile's first
-  fill beat is offered is not sent, since the specification's fence rules forbid it. The check of
-  `idx_tready`'s rise after a tile is skipped where the bench cannot rule out the other rules, and the
-  tile at start-up is not checked against its latest cycle (runs/bench-5). No case writes 0 to the
-  enable while a first beat waits, and the specification gives no cycle for `idx_tready` to rise after
-  a write of 1 (runs/bench-6). The top bench's coverage and mutants last ran in bench-4.
+  fill beat is offered is not sent, since the specification's fence rules forbid it. No case writes 0
+  to the enable while a first beat waits (runs/bench-6). The specification gives no cycle for the
+  streams to rise after a write of 1 to `CONTROL.enable` or after a ring reset restores it, and does
+  not place that reset value in a `clk` cycle. So the bench skips the rise after a tile until a
+  stream has been seen high again, and lands the reset value at the reset's end. The index room is
+  judged from the link words because the credits are not seen at the ports, though it skipped no
+  rise in any run (runs/bench-7).
 - `signoff/pending` lists the open items by key.
 
 ## Use
