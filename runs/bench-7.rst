@@ -67,11 +67,10 @@ Rise after a tile
 another rule holds it low. The bench skipped the check until ten cycles after a ``CONTROL`` write of
 1 had come back round the ring, and through cycle ``R+9``, where ``R`` is the cycle in which
 ``rst_n`` is first sampled high. The reset rule allows a low stream only through ``R+8``, so the
-check now skips only that far. For the enable, the interface gives a bound for the stop but none for the
-streams to rise after a write of 1 lands. We
-therefore let the enable hold the stream from a write of 0 landing until either stream is seen high
-after the following write of 1 (or ring reset) has landed, and no sooner than seven cycles after the
-write of 0. Both streams follow the enable with the same delays, so a high ``fill_tready`` shows
+check now skips only that far. For the enable, the interface gives a bound for the stop but none
+for the streams to rise after a write of 1 lands. We therefore let the enable hold the stream from
+a write of 0 landing until either stream is seen high after the following write of 1 (or ring
+reset) has landed, and no sooner than seven cycles after the write of 0. Both streams follow the enable with the same delays, so a high ``fill_tready`` shows
 that the enable no longer holds ``idx_tready``. In the ``ring`` run that is the take of the first
 beat in ``w+3``, long before the tile's last beat.
 
@@ -159,9 +158,9 @@ errors.
        list ended`` (``ERROR at 134.532 ns (clk cycle 152, ring cycle 13)`` in ``workload``)
    * - rise after a tile
      - the rises that bench-6 skipped required high in ``t+3+c``
-     - in ``run3``, ``ring`` 6 errors and ``core_reset`` 2, ``idx_tready still low 6 cycles after a tile's last
-       fill beat was taken, after its write in column 3`` (5 cycles and column 2 for one tile of
-       ``core_reset``), one for each new rise
+     - in ``run3``, ``ring`` 6 errors and ``core_reset`` 2, ``idx_tready still low 6 cycles after a
+       tile's last fill beat was taken, after its write in column 3`` (5 cycles and column 2 for one
+       tile of ``core_reset``), one for each new rise
 
 Coverage and mutants
 --------------------

@@ -135,10 +135,10 @@ Closed:
 - Interface rules for the fence: the cycle in which `idx_tready` rises after a tile, the latest cycle
   for a tile's first fill beat, and the cycle from which a beat offered while the streams are stopped
   or the core is in reset counts as offered, each checked by the top bench and seen to fail once
-  (runs/bench-5, runs/bench-6). The stop after a write of 0 to `CONTROL.enable` is checked from the
-  sixth cycle after the write lands, the start-up tile's first beat against its latest cycle, and the
-  rise after a tile wherever no other rule may hold the stream, on exact picosecond times under
-  Verilator (runs/bench-7).
+  (runs/bench-5, runs/bench-6). The stop after a write of 0 to `CONTROL.enable` is checked from
+  the sixth cycle after the write lands, the start-up tile's first beat against its latest cycle,
+  and the rise after a tile wherever no other rule may hold the stream, on exact picosecond times
+  under Verilator (runs/bench-7).
 - The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
   register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4); the gated and free
   subtrees below each end buffer levelled to within 4 ps of each other (runs/top-route-5).
@@ -194,13 +194,13 @@ Open, with the cause where it is known:
   runs/bench-3.rst.
 - Weak spots of the top bench: the top never fills an index buffer completely, so that wrap case is
   tested in the slice bench only. An index beat for a named slice in the cycle after a tile's first
-  fill beat is offered is not sent, since the specification's fence rules forbid it. No case writes 0
-  to the enable while a first beat waits (runs/bench-6). The specification gives no cycle for the
-  streams to rise after a write of 1 to `CONTROL.enable` or after a ring reset restores it, and does
-  not place that reset value in a `clk` cycle. So the bench skips the rise after a tile until a
-  stream has been seen high again, and lands the reset value at the reset's end. The index room is
-  judged from the link words because the credits are not seen at the ports, though it skipped no
-  rise in any run (runs/bench-7).
+  fill beat is offered is not sent, since the specification's fence rules forbid it. No case writes
+  0 to the enable while a first beat waits (runs/bench-6). The specification gives no cycle for the
+  streams to rise after a write of 1 to `CONTROL.enable` or after a ring reset restores it, and
+  does not place that reset value in a `clk` cycle. So the bench skips the rise after a tile until
+  a stream has been seen high again, and lands the reset value at the reset's end. The index room
+  is judged from the link words because the credits are not seen at the ports, though it skipped
+  no rise in any run (runs/bench-7).
 - `signoff/pending` lists the open items by key.
 
 ## Use
