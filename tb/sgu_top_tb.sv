@@ -7,7 +7,6 @@ module sgu_top_tb;
   `include "sgu_cases.svh"
 
   localparam longint READY_DEADLINE = 9;
-  localparam longint STOP_DELAY = 7;
   localparam longint LATENCY_LIMIT = 16;
 
   // List kinds
@@ -170,6 +169,7 @@ module sgu_top_tb;
   int          first_takes_bounded = 0;
   int          first_takes_at_bound = 0;
   int          index_rises_checked = 0;
+  int          index_rises_skipped [string];
   longint      last_beat_edge = -1;
   int          last_beat_column = 0;
   int          tiles_started = 0;
@@ -199,7 +199,6 @@ module sgu_top_tb;
 
   bit          enable_settled = 0;
   longint      stop_from = -1;
-  bit          stop_request = 0;
   bit          settle_request = 0;
   bit          settle_after_ring_reset = 0;
   bit          late_ready_reported = 0;
@@ -207,7 +206,7 @@ module sgu_top_tb;
 
   // Enable as a first beat's offer counts it: 2 enabled, 1 stopping or not known, 0 stopped
   localparam int ENABLE_STOP_CYCLES = 6;
-  real         enable_write_times [$];
+  longint      enable_write_ps [$];
   bit          enable_write_values [$];
   int          enable_state = 1;
   bit          enable_change_pending = 0;
@@ -215,6 +214,10 @@ module sgu_top_tb;
   longint      enable_write_edge = -1;
   real         enable_write_lead_ns = 0.0;
   longint      disable_write_edge = -1;
+  longint      disable_landed_edge = -1;
+  bit          enable_holds = 1;
+  bit          enable_lands_at_reset_end = 1;
+  longint      enable_release_from = -1;
   longint      first_take_edge = -1;
   longint      first_take_bound = -1;
   bit          fill_through_reset = 0;
@@ -419,22 +422,31 @@ module sgu_top_tb;
           first_take_late = 0;
         end
         enable_state = 2;
+        stop_from = -1;
+        if (enable_holds && enable_release_from < 0) begin
+          enable_release_from = cycle;
+          if (disable_landed_edge >= 0 && disable_landed_edge + ENABLE_STOP_CYCLES + 1 > cycle)
+            enable_release_from = disable_landed_edge + ENABLE_STOP_CYCLES + 1;
+        end
       end else begin
         enable_state = 1;
         disable_write_edge = cycle - 1;
+        disable_landed_edge = cycle - 1;
+        stop_from = disable_write_edge + ENABLE_STOP_CYCLES;
+        enable_holds = 1;
+        enable_release_from = -1;
       end
     end
     if (enable_state == 1 && disable_write_edge >= 0 && cycle > disable_write_edge + ENABLE_STOP_CYCLES)
       enable_state = 0;
-    // now_ps() keeps whole nanoseconds in our Verilator, too coarse to place a ring edge in a clk cycle
-    if (enable_write_times.size() > 0 && $realtime >= enable_write_times[0] - 0.0005) begin
+    if (enable_write_ps.size() > 0 && now_ps() >= enable_write_ps[0]) begin
       enable_change_pending = 1;
       enable_change_value = enable_write_values[0];
       if (enable_change_value) begin
         enable_write_edge = cycle;
-        enable_write_lead_ns = $realtime - enable_write_times[0];
+        enable_write_lead_ns = real'(now_ps() - enable_write_ps[0]) / 1000.0;
       end
-      enable_write_times.delete(0);
+      enable_write_ps.delete(0);
       enable_write_values.delete(0);
     end
   endtask
@@ -731,12 +743,9 @@ module sgu_top_tb;
         fail("fill_tready high while rst_n is low");
       return;
     end
-    if (stop_request) begin
-      stop_request = 0;
-      stop_from = cycle + STOP_DELAY;
-    end
     if (stop_from >= 0 && cycle >= stop_from && (idx_tready !== 1'b0 || fill_tready !== 1'b0))
-      fail("a stream is ready while CONTROL.enable is 0");
+      fail($sformatf("idx_tready %b and fill_tready %b in cycle w+%0d, CONTROL.enable written to 0 in cycle w",
+                     idx_tready, fill_tready, cycle - disable_write_edge));
     if (fill_in_tile_before && idx_tready !== 1'b0)
       fail("idx_tready high while a tile is being filled");
     // The last beat reaches the slice in column c no sooner than c + 1 cycles after it is taken, and
@@ -746,14 +755,8 @@ module sgu_top_tb;
       fail($sformatf("idx_tready high %0d cycles after a tile's last fill beat was taken, before its write in column %0d",
                      cycle - last_beat_edge, last_beat_column));
     // Only the other idx_tready rules may hold the stream once that write is complete
-    if (last_beat_edge >= 0 && cycle == last_beat_edge + 4 + last_beat_column && !fill_in_tile_before &&
-        (first_offer_before < 0 || first_offer_before >= cycle - 1) && enable_settled && stop_from < 0 &&
-        cycle > reset_end_edge + READY_DEADLINE && index_room_certain()) begin
-      index_rises_checked++;
-      if (idx_tready !== 1'b1)
-        fail($sformatf("idx_tready still low %0d cycles after a tile's last fill beat was taken, after its write in column %0d",
-                       cycle - last_beat_edge, last_beat_column));
-    end
+    if (last_beat_edge >= 0 && cycle == last_beat_edge + 4 + last_beat_column)
+      check_index_rise();
     // An index beat may still be taken in the cycle after the first offer
     if (enabled_offer_before >= 0 && cycle >= enabled_offer_before + 2 && idx_tready !== 1'b0)
       fail("idx_tready high while a tile's first fill beat waits");
@@ -799,7 +802,38 @@ module sgu_top_tb;
                          READY_DEADLINE - 1, cycle - first_offer_before));
       end
     end
+    // After a write of 1 the enable may hold the streams for a time that is not specified. Both
+    // streams follow it alike, so the hold is over once either is seen high.
+    if (enable_holds && enable_release_from >= 0 && cycle >= enable_release_from &&
+        (idx_tready === 1'b1 || fill_tready === 1'b1))
+      enable_holds = 0;
     update_busy_classes();
+  endtask
+
+  // Skipped only where another idx_tready rule may hold the stream low
+  task automatic check_index_rise();
+    string held_by = "";
+    if (fill_in_tile_before)
+      held_by = "next tile";
+    else if (first_offer_before >= 0 && first_offer_before < cycle - 1)
+      held_by = "next first beat";
+    else if (enable_holds)
+      held_by = "enable";
+    else if (cycle < reset_end_edge + READY_DEADLINE)
+      held_by = "core reset";
+    else if (!index_room_certain())
+      held_by = "index room";
+    if (held_by != "") begin
+      if (index_rises_skipped.exists(held_by))
+        index_rises_skipped[held_by]++;
+      else
+        index_rises_skipped[held_by] = 1;
+      return;
+    end
+    index_rises_checked++;
+    if (idx_tready !== 1'b1)
+      fail($sformatf("idx_tready still low %0d cycles after a tile's last fill beat was taken, after its write in column %0d",
+                     cycle - last_beat_edge, last_beat_column));
   endtask
 
   // Core reset
@@ -952,12 +986,8 @@ module sgu_top_tb;
       else
         check_busy(ring_out_data[31:0], entry.entry_ps);
     end
-    if (entry.control_write) begin
-      if (!entry.message[0])
-        stop_request = 1;
-      else
-        settle_request = 1;
-    end
+    if (entry.control_write && entry.message[0])
+      settle_request = 1;
   endtask
 
   // Builds the message that leaves the ring, as the nodes in ring order would change it.
@@ -984,12 +1014,8 @@ module sgu_top_tb;
               if (message[43]) begin
                 control_register = {31'd0, message[0]};
                 entry.control_write = 1;
-                enable_write_times.push_back($realtime + RING_PERIOD_NS);
+                enable_write_ps.push_back(now_ps() + longint'(RING_PERIOD_NS * 1000.0));
                 enable_write_values.push_back(message[0]);
-                if (message[0]) begin
-                  stop_from = -1;
-                  stop_request = 0;
-                end
                 enable_settled = 0;
                 settle_at = -1;
               end
@@ -1044,24 +1070,36 @@ module sgu_top_tb;
       for (int k = 0; k < LINKS; k++)
         slice_scratch[k] = '0;
       stop_from = -1;
-      stop_request = 0;
-      // A reset that finds CONTROL.enable at 1 must not stop the streams at all. One that finds
-      // it at 0 brings it back to 1 at no fixed time, so we wait for the end of the reset.
-      if (!(enable_settled && control_register[0])) begin
+      // A reset that finds CONTROL.enable at 1, with every write landed, must not stop the streams
+      // at all. Otherwise it brings the register back to 1, and the bench lands that at its end.
+      if (!enable_settled) begin
+        settle_at = -1;
+        settle_after_ring_reset = 1;
+      end
+      enable_lands_at_reset_end = !(control_register[0] && enable_write_ps.size() == 0 && !enable_change_pending);
+      if (enable_lands_at_reset_end) begin
         enable_settled = 0;
         settle_at = -1;
         settle_after_ring_reset = 1;
-        enable_write_times.delete();
+        enable_write_ps.delete();
         enable_write_values.delete();
         enable_change_pending = 0;
         enable_state = 1;
         disable_write_edge = -1;
+        enable_holds = 1;
+        enable_release_from = -1;
       end
       control_register = 1;
     end
     if (ring_rst_n && !ring_rst_previous) begin
       ring_take_from = ring_cycle + 3;
       ring_reset_end_ps = now_ps();
+      // CONTROL has held its reset value 1 since the reset began, so the end of the reset is the
+      // latest edge at which it can have changed. It lands there like a write of 1.
+      if (enable_lands_at_reset_end) begin
+        enable_write_ps.push_back(now_ps());
+        enable_write_values.push_back(1'b1);
+      end
     end
     ring_rst_previous = ring_rst_n;
   endtask
@@ -1427,6 +1465,8 @@ module sgu_top_tb;
              index_beats_accepted, fill_beats_accepted, ring_messages_checked, core_reset_count, ring_reset_count);
     $display("fence: %0d first beats taken by their latest cycle, %0d of them in it; idx_tready high %0d times after a tile's write",
              first_takes_bounded, first_takes_at_bound, index_rises_checked);
+    foreach (index_rises_skipped[held_by])
+      $display("fence: rise after a tile's write not checked %0d times, held by %s", index_rises_skipped[held_by], held_by);
     if (errors == 0)
       $display("BENCH PASS");
     else
