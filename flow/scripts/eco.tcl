@@ -226,11 +226,11 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 guide_unrouted
 
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-# Seven router passes, then the rip-up rounds below
+# Seven router passes (0 to 6), then the rip-up rounds below
 # From the eighth pass on, every second pass of the router searches whole regions again. On the slice's
 # repair they took 7.5 minutes and 33 GB each at 58 violations, against 20 s for the passes between, and
 # removed one violation each (runs/slice-route-11), so the nets still in violation get new guides instead.
-set droute_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 7]
+set droute_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 6]
 
 # Nets named in the router's violation report
 proc violation_nets {report} {
