@@ -5,6 +5,7 @@ module sgu_slice_tb;
   localparam int LINKS = 1;
   `include "sgu_bench.svh"
   `include "sgu_cases.svh"
+  `include "sgu_snapshot_checks.svh"
 
   localparam int INDEX_CREDITS = 128;
   localparam int ACT_CREDITS = 8;
@@ -195,6 +196,7 @@ module sgu_slice_tb;
     end
     if (checks_on) begin
       sample_link();
+      copy_age_sample(act_valid, act_data, 1'b1);
       sample_fill();
       sample_index();
       check_idle();
@@ -481,6 +483,7 @@ module sgu_slice_tb;
                      entry.snapshot_address == 2 && !replays_exact ? 32'hffff_ffff :
                      counter_field(released[0], entry.snapshot_address),
                      $sformatf("register %0d", entry.snapshot_address));
+      copy_age_check(0, entry.snapshot_address, ring_out_data[31:0]);
     end
   endtask
 
@@ -1264,6 +1267,7 @@ module sgu_slice_tb;
     end
     ring_gap_percent = 0;
     traffic_on = 0;
+    copy_age_reads(0, 0, 60);
     read_counters_settled();
   endtask
 

@@ -5,6 +5,7 @@ module sgu_top_tb;
   localparam int LINKS = 8;
   `include "sgu_bench.svh"
   `include "sgu_cases.svh"
+  `include "sgu_snapshot_checks.svh"
 
   localparam longint READY_DEADLINE = 9;
   localparam longint STOP_DELAY = 7;
@@ -299,6 +300,7 @@ module sgu_top_tb;
       first_offer_before = first_offer_edge;
       enabled_offer_before = enabled_offer_edge;
       sample_links();
+      copy_age_sample(act_valid, act_data, act_ready);
       sample_fill();
       sample_index();
       sample_fence();
@@ -944,6 +946,7 @@ module sgu_top_tb;
     end else begin
       if (ring_out_data[47:32] !== entry.message[47:32])
         fail($sformatf("ring message %012h, expected %04h_xxxxxxxx", ring_out_data, entry.message[47:32]));
+      copy_age_check(entry.snapshot_link, entry.snapshot_address, ring_out_data[31:0]);
       if (entry.snapshot_link < LINKS)
         check_snapshot(entry.snapshot_link, entry.snapshot_address, ring_out_data[31:0], entry.entry_ps,
                        entry.snapshot_address == 2 && !replays_exact ? 32'hffff_ffff :
@@ -2142,6 +2145,7 @@ module sgu_top_tb;
     end
     traffic_on = 0;
     randomize_ready(100, 100);
+    copy_age_reads(5, 8, 30);
     enable_first_beats();
     read_counters_settled();
     ring_send(0, 0, 2, 0);
