@@ -56,8 +56,8 @@ task automatic copy_age_sample(logic [LINKS-1:0] valid, logic [73*LINKS-1:0] dat
   end
 endtask
 
-// Registers between a slice's ring_out and the unit's ring_out. The slices of the south row are
-// followed by the controller's second visit, whose depth is not specified, so it counts as none.
+// Registers between a slice's ring_out and the unit's ring_out. The south row is followed by the
+// controller's second visit, whose depth is not specified, so it counts as none.
 function automatic int copy_registers_after(int link);
   if (LINKS == 1)
     return 0;
@@ -65,14 +65,14 @@ function automatic int copy_registers_after(int link);
 endfunction
 
 // Newest copy
-// The specification bounds a copy's age from above only, so we take the weakest lower bound that
-// still fails a holding register that follows the counter. A copy crosses by a request and
-// acknowledge handshake whose acknowledge passes a two-flop synchronizer into ring_clk, so the ring
-// side loads a copy at least one ring period after it was taken. A node reads the copy as it stood
-// after the edge that took the message, one ring cycle before its ring_out register. The count must
-// therefore have been reached three ring periods before the message leaves, and one more for each
-// register after the node. REPLAYS is left out, because a replay is counted before its word reaches
-// the link.
+// The specification bounds a copy's age from above only, so the lower bound here is ours. A copy
+// crosses by a request and acknowledge handshake. Its acknowledge passes a two-flop synchronizer
+// into ring_clk, and the ring side may load the copy only on the synchronized acknowledge, so it
+// loads it at least two ring periods after it was taken. A node reads the copy as it stood after
+// the edge that took the message, one ring cycle before its ring_out register. The count must
+// therefore have been reached four ring periods before the message leaves, and one more for each
+// register after the node. REPLAYS is left out, because a replay is counted before its word
+// reaches the link.
 function automatic void copy_age_check(int link, int address, int unsigned value);
   real bound_ns;
   int found = -1;
@@ -87,7 +87,7 @@ function automatic void copy_age_check(int link, int address, int unsigned value
   end
   if (found < 0 || (found == 0 && copy_trimmed[link]) || !copy_counts[link][found].known)
     return;
-  bound_ns = $realtime - RING_PERIOD_NS * real'(3 + copy_registers_after(link));
+  bound_ns = $realtime - RING_PERIOD_NS * real'(4 + copy_registers_after(link));
   copy_reads_checked++;
   if (bound_ns - copy_counts[link][found].reach_ns < copy_least_margin_ns)
     copy_least_margin_ns = bound_ns - copy_counts[link][found].reach_ns;

@@ -2145,7 +2145,7 @@ module sgu_top_tb;
     end
     traffic_on = 0;
     randomize_ready(100, 100);
-    copy_age_reads(5, 8, 30);
+    copy_age_reads(1, 8, 30);
     enable_first_beats();
     read_counters_settled();
     ring_send(0, 0, 2, 0);
