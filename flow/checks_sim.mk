@@ -11,8 +11,9 @@ SCAN_TOP_DB ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/6_final.odb) $(SCAN_TO
 
 RESET_SIM_BAD_CASE := tests/cases/reset_sim_short.txt
 SCAN_SIM_BAD_CASE := tests/cases/scan_break_slice.txt
+GATE_SIM_BAD_CASE := tests/cases/gate_sim_open.txt
 
-.PHONY: reset-sim reset-sim-bad scan-sim-slice scan-sim-top scan-sim-bad
+.PHONY: reset-sim reset-sim-bad scan-sim-slice scan-sim-top scan-sim-bad gate-sim gate-sim-bad
 
 reset-sim:
 	@mkdir -p $(CHECKS_SIM)
@@ -58,3 +59,21 @@ scan-sim-bad:
 	    || { echo "scan_sim did not fail $$chain for the break"; exit 1; }; \
 	done
 	@echo "scan_sim failed the broken chain in the trace and in the shift, as it must"
+
+gate-sim:
+	@mkdir -p $(CHECKS_SIM)
+	set -o pipefail; bash scripts/gate_sim.sh $(CHECKS_SIM)/gate | tee $(CHECKS_SIM)/gate.log
+
+# A root gate held open must fail at every level that the case names, on the gate and not on the run.
+gate-sim-bad:
+	@mkdir -p $(CHECKS_SIM)
+	@if bash scripts/gate_sim.sh $(CHECKS_SIM)/gate_bad $(GATE_SIM_BAD_CASE) > $(CHECKS_SIM)/gate_bad.log 2>&1; then \
+	  echo "gate_sim passed a root gate held open"; exit 1; \
+	fi
+	@grep -q "^gate_sim: [0-9] of 2 levels passed" $(CHECKS_SIM)/gate_bad.log \
+	  || { echo "gate_sim ended without its verdict, see $(CHECKS_SIM)/gate_bad.log"; exit 1; }
+	@awk '$$1 == "expect" { print $$2 }' $(GATE_SIM_BAD_CASE) | while read -r level; do \
+	  grep -q "^FAIL $$level: root gate open on an idle unit" $(CHECKS_SIM)/gate_bad.log \
+	    || { echo "gate_sim did not report the gate of $$level open"; exit 1; }; \
+	done
+	@echo "gate_sim failed the root gate held open at every level that the case names, as it must"
