@@ -169,7 +169,8 @@ replay rules and the register ring are also model-checked in Murphi (``make mode
      - The core side of the handshake has no reset, so its acknowledge changes exactly once per
        request. A snapshot read within 16 ``ring_clk`` cycles of a core reset may return the value
        from before it (*Harris-SGU interface*, Register ring).
-     - Murphi model ``ring``, ``core_reset`` and ``both_resets`` at both levels
+     - Murphi model ``ring``, ``core_reset`` and ``both_resets`` at both levels, and the newest-copy
+       check of both benches (runs/bench-8)
    * - M2
      - Found by the Murphi model ``bank_select``. With a tail of at most seven, a list whose eighth
        position arrives before its last, empty word sends a full word without ``last`` and then an

@@ -478,3 +478,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - not run
      - hold buffers 9.15%, SLVT 25.7%
      - top-route-13.rst
+   * - bench-8
+     - both benches
+     - the age of counter copies read over the ring, and the root gates on an idle unit (own simulation); bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice coverage 424/424, 182/182, mutants 29/30, 18/20; top coverage 617/617, 269/269, mutants 28/30, 20/20
+     - bench-8.rst

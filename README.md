@@ -36,9 +36,9 @@ both fixed, and was stopped (runs/top-route-5).
 
 ## Targets and measured results
 
-Slice bench, mutant and coverage figures come from commit `28ca773` and again from the whole sign-off
-run on `d8a3b1c` (same figures), the top's from `e3b99b4` (the top's RTL and bench changed this far
-after the freeze). Flow figures come from the runs named,
+Bench figures come from commit `28ca773` for the slice and `e3b99b4` for the top (the top's RTL and
+bench changed this far after the freeze), and again, with the mutant and coverage figures of both
+levels, from runs/bench-8 on `1d37166`. Flow figures come from the runs named,
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
 `3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
@@ -50,9 +50,8 @@ top-route-6, `a4b3adf` for top-route-7, `64601c3` for top-route-8, `3a96a0c` for
 `46d5645` for top-route-10c, `4a7e1ac` for top-route-11, `3519a00` to `4115bb4` for the ECO
 attempts of slice-route-10, `fac0132` for slice-route-11 up to its route (its ECO attempt on `b754a5f`,
 finished on `2fadcf9`), `fac0132`, `b754a5f` and `2fadcf9` for top-route-12a, 12b and 12c, and
-`6817cf6` for top-route-13 (run from its branch before the merge). The top
-bench's latest runs are bench-5 and bench-6 (bench only, merged in `c9c1cd7` and `d8a3b1c`); its
-coverage and mutants last ran in bench-4, on `3a96a0c`. The RTL of runs up to top-route-5 and of every slice run
+`6817cf6` for top-route-13 (run from its branch before the merge). The latest
+bench, coverage and mutant runs of both levels are those of bench-8, on `1d37166`. The RTL of runs up to top-route-5 and of every slice run
 is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7,
 slice-route-8 and slice-route-11 (on `d8a3b1c`, runs/slice-route-11-signoff.txt), and the top's one whole run, stopped in its mutant step, on top-route-5; other
 `signoff` runs used `--only`. Flat timing (flat-timing-1) read the routed top-route-5 and
@@ -66,8 +65,8 @@ slice-route-8.
 | unit throughput | 64 activations a cycle | 64.00 | top bench `workload`, runs/bench-3 on `e3b99b4` |
 | unit latency | at most 17 cycles | 16 | same |
 | random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
-| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 100% of lines and branches on `e3b99b4`) | `--only lock,design,bench,mutants,coverage` at each level (runs/bench-3 for the top) |
-| mutants | 85% of 30, 70% of 20 control | slice 28/30 and 18/20, top 28/30 and 17/20 on `e3b99b4` (survivors reasoned in runs/bench-2.rst, runs/bench-3.rst) | same |
+| coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 617/617 lines, 269/269 branches) | `--only lock,design,bench,mutants,coverage` at each level on `1d37166` (runs/bench-8) |
+| mutants | 85% of 30, 70% of 20 control | slice 29/30 and 18/20, top 28/30 and 20/20 (survivors reasoned in runs/bench-8.rst) | same |
 | slice setup, SS | met | -48.3 ps after the tree; -20.8 ps after repair on the global routes; -99.1 ps extracted and in the whole sign-off run (compactor fan-out, 262 endpoints); -22.3 ps after the ECO's repair, whose route was stopped at 58 violations | runs/slice-route-11 |
 | slice hold, FF | met | +14.4 ps at global route; +3.8 ps extracted by the ECO; -8.3 ps in the whole sign-off run (two fill hops; -0.2 ps at SS on one index input) | runs/slice-route-11 |
 | slice clock tree | 240 ps budget inside the slice | mean register arrival 378.1 ps at SS after the tree (placement parasitics), 386.9 ps in the routed slice's SS view | runs/slice-route-11 |
@@ -136,6 +135,10 @@ Closed:
   for a tile's first fill beat, and the cycle from which a beat offered while the streams are stopped
   or the core is in reset counts as offered, each checked by the top bench and seen to fail once
   (runs/bench-5, runs/bench-6).
+- Counter snapshots: a count read over the ring must be at least as old as the request and
+  acknowledge handshake allows, checked in both benches. The check fails a holding register that
+  follows the counter and an acknowledge synchronizer that leaves reset out of step, which were
+  mutant survivors before (runs/bench-8).
 - The top's own registers on two end branches of the H-tree, each balanced to the slices' mean
   register arrival within 2.1 ps, with hold met after the tree (runs/top-cts-4); the gated and free
   subtrees below each end buffer levelled to within 4 ps of each other (runs/top-route-5).
@@ -150,8 +153,9 @@ Closed:
 - The project's own checks, each seen to fail on its bad case in `tests/cases/`: floorplan and
   scan (`scripts/check_floorplan.tcl`, in CI), four-state reset simulation, scan shift
   simulation, utilization by region, channels, insertion delay and skew across the levels,
-  hold-buffer and SLVT share, idle power and flat timing with neighbour hops (`make own-checks`,
-  `make checks-pd-bad`, `make reset-sim-bad`, `make scan-sim-bad`). Flat timing leaves drivers
+  hold-buffer and SLVT share, idle power, root clock gates closed on an idle unit at RTL, and flat
+  timing with neighbour hops (`make own-checks`, `make checks-pd-bad`, `make reset-sim-bad`,
+  `make scan-sim-bad`, `make gate-sim-bad`). Flat timing leaves drivers
   without a load out of its parasitics item and fails on an extraction that misses loaded nets.
 
 Open, with the cause where it is known:
@@ -187,15 +191,19 @@ Open, with the cause where it is known:
   are fixed in the flow and not yet run again.
 - Flat timing on the current levels, and the ring hop from the top into the north row (-5.8 ps at FF
   in runs/flat-timing-1).
-- The remaining mutant survivors, each listed with its reason in runs/bench-2.rst and
-  runs/bench-3.rst.
+- Mutant survivors (runs/bench-8): slice 21 and 99 and top 27 hold a slice's root clock gate open,
+  and slice 100 reads banks whose data no lane uses. None of them reaches a port, and the sign-off
+  benches may not look inside the design, so `make gate-sim` checks the gates on an idle unit
+  instead (it fails all three faults), and the bank reads have no check. At the top the index
+  buffer's format-flag write enable survives because the index room rule never fills a buffer; the
+  slice bench catches it.
 - Weak spots of the top bench: the top never fills an index buffer completely, so that wrap case is
   tested in the slice bench only. An index beat for a named slice in the cycle after a tile's first
   fill beat is offered is not sent, since the specification's fence rules forbid it. The check of
   `idx_tready`'s rise after a tile is skipped where the bench cannot rule out the other rules, and the
   tile at start-up is not checked against its latest cycle (runs/bench-5). No case writes 0 to the
   enable while a first beat waits, and the specification gives no cycle for `idx_tready` to rise after
-  a write of 1 (runs/bench-6). The top bench's coverage and mutants last ran in bench-4.
+  a write of 1 (runs/bench-6).
 - `signoff/pending` lists the open items by key.
 
 ## Use
@@ -213,7 +221,7 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's flow by stage (its ECO repairs slew, setup and hold) |
 | `make slice-image-route`, `top-image` | layout pictures of the routed levels |
 | `make slice-views` | the slice's abstract and a timing model per corner, each corner in a session of its own, and from the SS session the mean register latency behind each clock pin, which the top's clock balance reads |
-| `make own-checks` | reset and scan simulations and the physical checks on the final databases |
+| `make own-checks` | reset, root gate and scan simulations and the physical checks on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the own checks (hours; outside CI) |
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files.
