@@ -91,10 +91,27 @@ set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
 set repair_hold [expr {$hold < $::env(HOLD_SLACK_MARGIN) && "hold" in $repair_kinds}]
 set repair_electrical [expr {"design" in $repair_kinds}]
 
-# Placement before repair: master and origin of every instance, and the status to restore
+# Placement before repair: master, origin, status to restore and pin connections of every instance
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+
+# Swapped pins
+# repair_timing swaps the nets of equivalent inputs without moving the cell. The old wires then reach the
+# other pin, and the router reported these as shorts on M1 between the two nets of one cell, which stayed
+# over every pass and rip-up round (runs/eco-3).
+proc swapped {old new} {
+  return [expr {$old ne $new && [lsort $old] eq [lsort $new]}]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+    [pin_nets $inst]]
 }
 
 remove_fillers
@@ -121,6 +138,11 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } elseif {[swapped [lindex [dict get $before $name] 3] [pin_nets $inst]]} {
+    lappend changed $inst
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
   } elseif {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
   }
