@@ -152,6 +152,12 @@ check_run {
   }
   slack_item hold/$corner min $corner
 
+  # Worst paths, for the log
+  if {$corner eq "SS"} {
+    report_checks -path_delay max -group_path_count 3 -digits 1
+  }
+  report_checks -path_delay min -group_path_count 3 -digits 1
+
   # Hops between neighbours
   foreach hop [hop_list] {
     lassign $hop name clock pattern side other
