@@ -498,3 +498,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - slice coverage 424/424, 182/182, mutants 29/30, 18/20; top coverage 617/617, 269/269, mutants 28/30, 20/20
      - bench-8.rst
+   * - top-route-14
+     - sgu_top
+     - top-route-13 routed in detail, ECO report without repair, GDS; whole sign-off run (slack, electrical, clocks, routing, drc, levels and record open)
+     - -157.4 extracted
+     - -48,860
+     - -58.8 at FF, -21.7 at SS
+     - 505 gcells kept
+     - 0 after 10 passes; 186 spacing misses to the H-tree in sign-off
+     - 6,413.7 um2 of cells, 759 mm of wire
+     - top-route-14.rst

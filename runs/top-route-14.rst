@@ -1,0 +1,116 @@
+top-route-14: the top of top-route-13 routed in detail, with its GDS
+=====================================================================
+
+The top of runs/top-route-13 (no fence gaps, views of the routed slice of runs/slice-route-11) was
+taken on from its global route through the detailed route, an ECO report and finishing, at 8
+threads, on ``56e42e5``. The stages up to the global route were not run again: their inputs have the
+same content as on the branch that made them, and the stage keys now hold content hashes only
+(``56e42e5``), so the build folder's keys were rewritten in place and the route started from the
+saved ``5_1_grt.odb``.
+
+Detailed route
+--------------
+
+The global route had 505 gcells of overflow, and the router still finished clean in ten passes,
+against eight in runs/top-route-5.
+
+::
+
+   violations by pass: 35376 4201 3145 282 91 5 4 4 3 0
+   [INFO DRT-0267] cpu time = 09:09:58, elapsed time = 01:18:25, memory = 11341.66 (MB), peak = 13724.78 (MB)
+   Total number of vias = 572882.
+
+ECO report and finishing
+------------------------
+
+The ECO stage ran with ``TOP_ECO_REPAIR=none``, so it extracted (OpenRCX), reported both corners and
+wrote the routed database unchanged. Finishing then merged the GDS with the slice's
+``6_final.gds`` of runs/slice-route-11.
+
+::
+
+   eco: setup -157.4 ps, hold -58.8 ps (5_4_eco_before.rpt)
+   eco: 970 slew and capacitance violations
+   eco: no miss of a kind in ECO_REPAIR (none); written unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-13 (tree, global route)
+     - top-route-14 (routed, extracted)
+   * - setup, SS
+     - -8.7 ps after the tree; -162.9 ps, TNS -64.0 ns at global route
+     - -157.4 ps, TNS -48.9 ns
+   * - hold
+     - -26.2 ps at FF after the tree
+     - -58.8 ps, TNS -0.83 ns
+   * - slew and capacitance
+     - not counted
+     - 969 slew, 1 capacitance
+   * - route
+     - 505 gcells of overflow, 888 mm
+     - 0 violations, 759 mm
+   * - hold buffers, SLVT (``make pd-hold-buffers-top pd-slvt-top``)
+     - 9.15%, 25.7% at global route
+     - 9.15% (586.8 of 6,413.7 um2, PASS), 25.7% (10,118 of 39,400 cells, PASS)
+   * - channels (``make check-channels``)
+     - 
+     - 11.838 to 11.886 um, spine 24.036 um, PASS
+
+The worst setup path is a long index wire. ``idx_last`` of slice n3 leaves the index distributor's
+``beat_last`` register and crosses the spine through four ``BUFx16f`` wire buffers of 105 to 126 ps
+each, arriving at 1,517.5 ps against 1,360.1 ps required. The tree's -8.7 ps was read on placement
+parasitics, and the global route's estimate already showed -162.9 ps, which top-route-13 did not
+record. So the long spine nets lose some 150 ps to their wires, and the detailed route only confirms it.
+The next worst is the core reset into the collector's ``list_done`` (-144.4 ps). Hold misses are
+the fill stream's ``fill_tvalid`` and ``fill_tdest`` into the fill sequencer and ``idx_tdest`` into
+the distributor, as after the tree, now up to -58.8 ps.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sgu_top.toml -j 6`` ran whole on this top, with the slice views and GDS of
+runs/slice-route-11, on ``3e48f6c`` (the bench of runs/bench-7). It took 5,698 s, most of it in drc
+and mutants. The working tree moved on to ``c292ef8`` (runs/bench-8) while the mutants ran, but the
+three mutants that bench-8 kills survived here, so their builds read the earlier bench. Console
+output with the pending reasons cut: runs/top-route-14-signoff.txt.
+
+::
+
+   PASS  lvs          7 of 7 items passed, 886 s
+   PASS  bench        16 of 16 items passed, 1606 s
+   FAIL  routing      5 of 7 items passed, 2264 s
+           fail rules/Metal_Spacing/M6: 185 in <out>/routing/violations.txt: act_data[108] and clk_htree_clk_top_east_1_net at 503.556 166.384 um, ...
+   PASS  mutants      2 of 2 items passed, 3920 s
+   OPEN  drc          3 of 5 items passed, 5698 s
+           fail rule/M6.W.2: 1716 of 'Max. vertical width of M6 : 640nm' at (625.08, 159.68) in sgu_top, ...
+   SIGNOFF FAIL sgu_top (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings, grid, routing, power, ir, parasitics, levels; open: drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Nine of the failed checks failed only on their pending rows, which described the faults of
+runs/top-route-5: gatesim, equiv, rtl, structure, crossings, grid, power, ir and parasitics now pass
+and their rows are removed. That leaves these open:
+
+================  ===========================================================================
+check             finding
+================  ===========================================================================
+slack             setup -157.4 ps at SS (1,494 endpoints), output setup -34.8 ps (``act_data``),
+                  hold -58.8 ps at FF, -26.3 ps at TT, -21.7 ps at SS; no ECO repair ran
+electrical        slew on 969 pins at SS (worst 0.545 ns), capacitance on one output buffer
+clocks            port skew 55.7 ps at SS against 44.4 ps (238 port registers), clock slew
+                  107.6 ps at TT against 60 ps on 11 pins of the reset control
+routing           185 spacing misses on M6 and one on M7 between signal wires and the H-tree
+                  nets, which the detailed router did not report
+drc               M6.W.2 (1,716 markers on the M5 straps' pitch under the M8 straps, where the
+                  grid's M5 to M8 via stacks stand) and V7.M7.EN.1 (269), in 456 of 2,278
+                  windows
+levels            the slice's GDS has no passing run of its own
+record            no row in runs/signoff.csv until the top passes
+================  ===========================================================================
+
+Figures from the run: 759,270 um of wire, 6,413.7 um2 of standard cells, 17.0 mW (the slices' power
+from their views only), 35,650 timed endpoints. Coverage 100% and mutants 28 of 30 and 17 of 20.
+
+The long index wires want upper layers or a register stage, the spacing to the H-tree wants the
+tree's wires known to the router as wide wires, and the via stacks want M6 and M7 straps. None of
+that was tried here, and the ECO repair of this top was not run.
