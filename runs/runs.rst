@@ -508,3 +508,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after 10 passes; 186 spacing misses to the H-tree in sign-off
      - 6,413.7 um2 of cells, 759 mm of wire
      - top-route-14.rst
+   * - flat-timing-2
+     - both levels, flat
+     - top-route-14 with slice-route-11, neither repaired; SS and FF
+     - -211.7 at SS
+     - -95,338
+     - -70.5 at SS, -123.9 at FF (port references); hops between slices held, top to n0 -7.3 at FF
+     - 
+     - 
+     - 
+     - flat-timing-2.rst

@@ -14,25 +14,24 @@ ring and the clock H-tree.
 *sgu_slice after detailed routing (run slice-route-11): the bank columns and the index buffer (white,
 at the west edge of the north strip), M2 to M5 over the two logic channels and the strip.*
 
-This design is **not signed off**. The slice, rebuilt from an empty build folder with timing repair
-on its global routes, routes clean and has a GDS and views from its routed database. Its whole
-sign-off run passes 25 checks (routing, DRC, LVS, clocks and IR drop among them) and leaves two open:
-slack, with setup -99.1 ps in the compactor's fan-out and hold -8.3 ps on two fill hops at FF, and
-slew on 173 pins (runs/slice-route-11). Its ECO repair reaches -22.3 ps, and rerouting the changed
-cells together with their neighbours took that repair's route from a floor of about 815 violations
-to 58, but the router then slowed to seven minutes a pass and was stopped, so the sign-off run reads
-the unrepaired route. The top of runs/top-route-5 routes clean with a GDS on an earlier RTL, and flat
-timing has run once across it and the slice of runs/slice-route-8 (runs/flat-timing-1).
+This design is **not signed off**. Both levels are routed and have a GDS, and each has had a whole
+sign-off run. The slice, rebuilt from an empty build folder with timing repair on its global routes,
+routes clean, and its whole run passes 25 checks (routing, DRC, LVS, clocks and IR drop among them)
+and leaves slack open, with setup -99.1 ps in the compactor's fan-out and hold -8.3 ps on two fill
+hops at FF, and slew on 173 pins (runs/slice-route-11). Its ECO repair reaches -22.3 ps, but the
+repair's route has not yet finished clean: it left 82 violations, 54 of them shorts on M1 at cells
+whose pins the repair had swapped, which the ECO now routes again (runs/eco-3).
 
 The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that the runs called
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
-bench follow. On that RTL and the routed slice's views, with its fences back without the gaps over
-the slice pins, the top misses setup after its tree by 8.7 ps (TNS -0.41 ns) and hold by 26.2 ps at FF
-on the fill stream's valid and dest inputs, and its global route overflows in 505 gcells
-(runs/top-route-13). With the gaps it missed setup by 70.2 ps with 102 gcells of overflow
-(runs/top-route-12). It has not been routed in detail. The top now balances its registers to the
-slice latency that the slice views give. The top's first whole sign-off run found two flow faults,
-both fixed, and was stopped (runs/top-route-5).
+bench follow. On that RTL and the routed slice's views, the top routes clean in ten passes and is
+finished with a GDS, without ECO repair (runs/top-route-14). Extracted, it misses setup by 157.4 ps
+on the long index wires from the distributor at the west end to slice n3, and hold by 58.8 ps at FF.
+Its whole sign-off run passes LVS, IR drop, the bench, coverage and mutants, and leaves slack,
+electrical, clocks (port skew), routing (spacing to the H-tree), DRC (at the grid's via stacks),
+levels and record open. Flat timing across both routed levels holds every fill and ring hop between
+slices at both corners and misses the ring's entry into the north row by 7.3 ps at FF
+(runs/flat-timing-2).
 
 ## Targets and measured results
 
@@ -50,13 +49,17 @@ top-route-6, `a4b3adf` for top-route-7, `64601c3` for top-route-8, `3a96a0c` for
 `46d5645` for top-route-10c, `4a7e1ac` for top-route-11, `3519a00` to `4115bb4` for the ECO
 attempts of slice-route-10, `fac0132` for slice-route-11 up to its route (its ECO attempt on `b754a5f`,
 finished on `2fadcf9`), `fac0132`, `b754a5f` and `2fadcf9` for top-route-12a, 12b and 12c, and
-`6817cf6` for top-route-13 (run from its branch before the merge). The top
-bench's timing checks were last changed in bench-7 (run on `f153d85`) and both benches' snapshot
-checks in bench-8 (run on `1d37166`), each from its branch before the merge. The RTL of runs up to top-route-5 and of every slice run
-is the frozen RTL. The slice's whole sign-off runs were made on the databases of slice-route-7,
-slice-route-8 and slice-route-11 (on `d8a3b1c`, runs/slice-route-11-signoff.txt), and the top's one whole run, stopped in its mutant step, on top-route-5; other
-`signoff` runs used `--only`. Flat timing (flat-timing-1) read the routed top-route-5 and
-slice-route-8.
+`6817cf6` for top-route-13 (run from its branch before the merge), `56e42e5` for top-route-14's route
+and finishing (its earlier stages are top-route-13's), `3e48f6c` for its whole sign-off run,
+`35a77ae` and `ae2a08a` for flat-timing-2, and `587ef82` to `35a77ae` for the ECO attempts of eco-3.
+The top bench's timing checks were last changed in bench-7 (run on `f153d85`) and both benches'
+snapshot checks in bench-8 (run on `1d37166`), each from its branch before the merge. The RTL of runs
+up to top-route-5 and of every slice run is the frozen RTL. The slice's whole sign-off runs were made
+on the databases of slice-route-7, slice-route-8 and slice-route-11 (on `d8a3b1c`,
+runs/slice-route-11-signoff.txt), and the top's on top-route-5 (stopped in its mutant step) and
+top-route-14 (runs/top-route-14-signoff.txt); other `signoff` runs used `--only`. Flat timing read the
+routed top-route-5 and slice-route-8 (flat-timing-1), and top-route-14 and slice-route-11
+(flat-timing-2).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -67,18 +70,18 @@ slice-route-8.
 | unit latency | at most 17 cycles | 16 | same |
 | random 25% bitmaps, unit | reported | 62.73 a cycle (contiguous packets 17.44) | top bench `random_bitmaps`, `contiguous` |
 | coverage | 90% of lines and branches | 100% at both levels (slice 424/424 lines, 182/182 branches; top 617/617 lines, 269/269 branches) | `--only lock,design,bench,mutants,coverage` at each level on `1d37166` (runs/bench-8) |
-| mutants | 85% of 30, 70% of 20 control | slice 29/30 and 18/20, top 28/30 and 20/20 (survivors reasoned in runs/bench-8.rst) | same |
+| mutants | 85% of 30, 70% of 20 control | slice 29/30 and 18/20, top 28/30 and 20/20 on `1d37166` (survivors reasoned in runs/bench-8.rst); the top's whole sign-off run on `3e48f6c`, whose bench lacks bench-8's snapshot checks, read 28/30 and 17/20 | runs/bench-8, runs/top-route-14 |
 | slice setup, SS | met | -48.3 ps after the tree; -20.8 ps after repair on the global routes; -99.1 ps extracted and in the whole sign-off run (compactor fan-out, 262 endpoints); -22.3 ps after the ECO's repair, whose route was stopped at 58 violations | runs/slice-route-11 |
 | slice hold, FF | met | +14.4 ps at global route; +3.8 ps extracted by the ECO; -8.3 ps in the whole sign-off run (two fill hops; -0.2 ps at SS on one index input) | runs/slice-route-11 |
 | slice clock tree | 240 ps budget inside the slice | mean register arrival 378.1 ps at SS after the tree (placement parasitics), 386.9 ps in the routed slice's SS view | runs/slice-route-11 |
 | slice global route | no overflow | none (43.3% of the resources used, 621 mm) | runs/slice-route-11 |
 | slice detailed route | no violation | 0 after 20 passes (25,157 after the first); sign-off's routing and DRC checks pass | runs/slice-route-11 and its sign-off run |
-| top detailed route | no violation | 0 after 8 passes (52 gcells of global overflow in the collector's band) | runs/top-route-5 |
+| top detailed route | no violation | 0 after 10 passes (505 gcells of global overflow, 759 mm); sign-off's routing check finds 186 spacing misses on M6 and M7 between signal wires and the H-tree | runs/top-route-14 |
 | slice cells | about 27,000 (estimate) | 58,127 at synthesis, 64,902 after the tree (tap cells left out) | runs/slice-route-3 |
 | slice utilization | 48% | 45.4% placed (CI floorplan check), 50.9% routed (`make check-utilization` on `6_final.odb`) | runs/slice-route-11 |
-| channels | at most 12 um | 11.838 to 11.886 um (top floorplan) | `make check-channels` |
-| SLVT share | at most 32% of cells | slice 2.7% routed (1,776 of 65,139 cells), top 25.7% at global route | runs/slice-route-11 (`make pd-slvt-slice`), runs/top-route-13 |
-| hold buffers | under 10% of cell area per level | slice 3.32% routed (255.3 of 7,685.6 um2); top 9.15% at global route (586.8 of 6,413.7 um2, input delay cells included) | runs/slice-route-11 (`make pd-hold-buffers-slice`), runs/top-route-13 |
+| channels | at most 12 um | 11.838 to 11.886 um, spine 24.036 um (routed top) | `make check-channels`, runs/top-route-14 |
+| SLVT share | at most 32% of cells | slice 2.7% routed (1,776 of 65,139 cells), top 25.7% routed (10,118 of 39,400 cells) | runs/slice-route-11 (`make pd-slvt-slice`), runs/top-route-14 (`make pd-slvt-top`) |
+| hold buffers | under 10% of cell area per level | slice 3.32% routed (255.3 of 7,685.6 um2); top 9.15% routed (586.8 of 6,413.7 um2, input delay cells included) | runs/slice-route-11 (`make pd-hold-buffers-slice`), runs/top-route-14 (`make pd-hold-buffers-top`) |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
 | scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist of runs/slice-route-11, top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
@@ -87,14 +90,14 @@ slice-route-8.
 | insertion delay | at most 595 ps | about 718 ps to the mean register (H-tree about 331, slice 386.9 routed; the top's registers balanced to 720.2 ps) | runs/top-route-13, runs/slice-route-11 |
 | top setup and hold after its tree | met | setup -8.7 ps, TNS -0.41 ns (core reset into a link head); hold -26.2 ps at FF, -21.5 ps at SS (fill stream's valid and dest inputs); with the fence gaps -70.2 ps and -9.9 ps (runs/top-route-12a) | runs/top-route-13 |
 | top global route | no overflow | 505 gcells without the fence gaps (76 report entries at the west edge beside slice s0); 102 with them (runs/top-route-12c) | runs/top-route-13 |
-| top setup and hold, routed, extracted | met | setup -210.3 ps (`rst_n`, `act_data`); hold -56.7 ps, spare words into `out_word`; 1,388 slew and capacitance violations (ECO report, no repair) | runs/top-route-5 |
+| top setup and hold, routed, extracted | met | setup -157.4 ps, TNS -48.9 ns (index wires to slice n3, core reset into the collector); hold -58.8 ps at FF (ring reset into s0, fill stream's valid and dest inputs); 969 slew and 1 capacitance violations (no ECO repair) | runs/top-route-14 |
 | H-tree on M6 and M7 | M6 and M7, double width and spacing | routed alone at the end of the tree stage with 0.16 um wires (0.064 um is not in the width table), eleven nets with the top branch's, no violation; wires per layer of a routed database not counted yet | runs/htree-route-1, runs/top-cts-4, runs/top-route-4 |
 | slice sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (routing, drc, lvs, clocks, ir, equiv, crossings, gatesim, bench, coverage and mutants among them); slack and electrical (slew on 173 pins, worst 0.386 ns) open; clocks failed only on its pending row, now removed | slice sign-off run on slice-route-11 (runs/slice-route-11-signoff.txt) |
 | slice IR drop | 0.75% in the slice | 0.39% (2.75 mV), static, ideal supplies at the M5 pins (estimate: typical-only SRAM power) | slice sign-off run on slice-route-11 |
 | slice power | reported | 72.1 mW (SRAM power from their views only: an estimate) | slice sign-off run on slice-route-11 |
-| flat timing, both corners | met, hops between neighbours held | setup -385.2 ps at SS, hold -258.0 ps at FF with neither level's ECO; fill hops +54.2 ps or more at FF, ring hop top to n0 -5.8 ps at FF | runs/flat-timing-1 (top-route-5 with slice-route-8) |
-| top sign-off, whole run | SIGNOFF PASS | stopped in mutants: lvs, macros, corners, placement, size, design and bench pass; slack, electrical, grid and parasitics fail; rtl, structure, crossings, equiv, power and ir ended on a netlist fault now fixed; drc not run | runs/top-route-5 (runs/top-route-5-signoff.txt) |
-| top IR drop, top hold buffers, top DRC | see doc/plan.rst | not run on a routed top | |
+| flat timing, both corners | met, hops between neighbours held | setup -211.7 ps at SS; hold -70.5 ps at SS and -123.9 ps at FF (the ring outputs against a reference that the flat netlist moves into a slice, and the fill stream's inputs); every fill and ring hop between slices holds (fill +112.0 ps or more at FF); ring hop top to n0 -7.3 ps at FF; neither level repaired | runs/flat-timing-2 (top-route-14 with slice-route-11) |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 14 pass (lvs, bench, coverage, mutants, corners, macros among them); nine more failed only on stale pending rows, now removed (ir, power, gatesim, equiv, rtl, structure, crossings, grid, parasitics); slack, electrical, clocks, routing, drc, levels and record open | runs/top-route-14 (runs/top-route-14-signoff.txt) |
+| top IR drop | 2.25% at the top | 0.68% (4.74 mV) VDD, 0.41% VSS, static, ideal supplies at the M9 pins (slice power from its views) | top sign-off run on top-route-14 |
 
 ## What is closed and what is open
 
@@ -149,7 +152,12 @@ Closed:
 - SRAM clocks: each macro clock pin on a BUFx4 beside it, fed from the register tree in its own
   channel, so that no clock wire goes round the banks (runs/slice-route-10).
 - Flat timing across both routed levels at SS and FF, with hold on every fill and ring hop between
-  neighbours (runs/flat-timing-1).
+  neighbours (runs/flat-timing-1), and again on the current top with every hop between slices held at
+  both corners (runs/flat-timing-2).
+- The top on the current RTL routed clean in ten passes and finished with a GDS, and a whole sign-off
+  run on it that passes LVS, IR drop (0.68%), the bench, coverage and mutants, and the grid,
+  parasitics, equivalence and netlist checks that failed on runs/top-route-5 (runs/top-route-14).
+  Hold buffers 9.15% and SLVT 25.7% of the routed top, and the channels, pass the project's checks.
 - The top's long nets to the slices: the slice views carry the kit's 320 ps slew limit, and the top
   repairs design rules after its tree, which took setup after the tree from -97.6 ps to -15.6 ps
   (runs/top-route-10). One delay cell on each stream data input and repeaters on the way to the end
@@ -166,35 +174,38 @@ Open, with the cause where it is known:
 
 - Slice timing on extracted parasitics (runs/slice-route-11): setup -99.1 ps in the compactor's
   `target` fan-out (262 endpoints), which global-route parasitics read some 80 ps short, and hold
-  -8.3 ps at FF on two fill hops. The ECO's repair reached -22.3 ps (the index port's data gate
-  enable stays at about -22 ps in every run), but its route was stopped at 58 violations because each
-  pass took over seven minutes at 33 GB. So the slice's GDS, views and sign-off run are of the
-  unrepaired route. Slew on 173 pins at SS (worst 0.386 ns) is also open. The repair on the global
-  routes now aims 40 ps above zero, which took the compactor's worst endpoint to +18.8 ps there; that
-  setting has not been routed yet (runs/slice-route-11).
+  -8.3 ps at FF on two fill hops. The ECO's repair reaches -22.3 ps (the index port's data gate
+  enable stays at about -22 ps in every run) and now repairs hold up to the 15 ps margin. Its route
+  has not finished clean: memory ran out three times beside the top's route and bench builds, and
+  then 82 violations stayed, 54 of them M1 shorts at 27 cells whose pins repair_timing had swapped.
+  Those cells are now routed again as changed cells (runs/eco-3). So the slice's GDS, views and
+  sign-off run are of the unrepaired route, and slew on 173 pins at SS (worst 0.386 ns) is open too.
+  The 40 ps setup margin for the repair on the global routes was taken out again, so that the
+  committed flow rebuilds the route that the top was built on.
 - Slice utilization: 50.9% routed against 48% (runs/slice-route-11).
 - Insertion delay: about 718 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
   slice's tree 386.9 ps (routed) against 240 ps.
-- Top timing after the tree on the routed slice's views and without the fence gaps (runs/top-route-13):
-  setup -8.7 ps (TNS -0.41 ns, the core reset into a link head), hold -26.2 ps at FF on the fill
-  stream's valid and dest inputs, which get no fixed delay cell. With the gaps (runs/top-route-12a)
-  setup missed by 70.2 ps with TNS -34.9 ns, on `act_ready` into the link heads (which stood up to
-  315 um from the east pins), `idx_tdest` behind a delay cell that hold repair put after its port
-  buffer, and the core reset's 600 um to the collector. An input's external delay counts from the reference
-  register's late arrival with no common-path credit against the capture register, so about 73 ps of
-  OCV come off every input path. A fence for the heads at the east edge, the reset register in the
-  middle of the spine and more fixed delay cells each made it worse (runs/top-route-12b) and were taken
-  back. An analysis session reads these paths 25 to 100 ps worse than the flow's own report, with a
-  reference arrival 181 ps later; not traced.
-- Top global route: 505 gcells of overflow without the fence gaps (runs/top-route-13), at the west
-  edge beside slice s0 (where the stream pins' port buffers and delay cells and the fill and ring
-  outputs to s0 and n0 meet, as in runs/top-route-10c) and over the index pins of slices 0, 4, 3 and
-  7; 102 gcells with the gaps (runs/top-route-12c).
-- The top on the current RTL has not been routed in detail, repaired, signed off or timed flat. The
-  top's whole sign-off run on runs/top-route-5 was stopped; its grid, parasitics and netlist faults
-  are fixed in the flow and not yet run again.
-- Flat timing on the current levels, and the ring hop from the top into the north row (-5.8 ps at FF
-  in runs/flat-timing-1).
+- Top timing, routed and extracted, without ECO repair (runs/top-route-14): setup -157.4 ps (TNS
+  -48.9 ns). The index wires from the distributor at the west end run 445 um to slice n3 through four
+  `BUFx16f` wire buffers of 105 to 126 ps each, and the global route already read -162.9 ps, where the
+  tree's placement parasitics had read -8.7 ps (runs/top-route-13). Hold -58.8 ps at FF on the ring
+  reset into s0 and the fill stream's valid and dest inputs; slew on 969 pins. The top's ECO repair
+  has not run on this top. An input's external delay counts from the reference register's late
+  arrival with no common-path credit, so about 73 ps of OCV come off every input path
+  (runs/top-route-12).
+- Top clocks in sign-off: port skew 55.7 ps at SS against 44.4 ps (238 port registers) and clock slew
+  107.6 ps at TT on 11 pins of the reset control (runs/top-route-14).
+- Top routing and DRC in sign-off (runs/top-route-14): 186 spacing misses on M6 and M7 between signal
+  wires and the H-tree, which the detailed router did not report, and M6.W.2 (maximum M6 width, 1,716
+  markers) and V7.M7.EN.1 (269) where the grid's M5 to M8 via stacks stand.
+- Top global route: 505 gcells of overflow (runs/top-route-13), at the west edge beside slice s0 and
+  over the index pins of slices 0, 4, 3 and 7. The detailed route finishes clean regardless.
+- Flat timing (runs/flat-timing-2): the ring hop from the top into the north row misses by 7.3 ps at
+  FF. The ring outputs miss hold by up to 123.9 ps at FF because the flat netlist puts the mean
+  `ring_clk` arrival, and with it the outputs' reference, on a slice register 181 ps after the top's
+  own; which reference the chip will use is not settled.
+- The top's sign-off levels check stays open until the slice has a passing run of its own, and the
+  scan shift simulation has not run on the routed top of the current RTL.
 - Mutant survivors (runs/bench-8): slice 21 and 99 and top 27 hold a slice's root clock gate open,
   and slice 100 reads banks whose data no lane uses. None of them reaches a port, and the sign-off
   benches may not look inside the design, so `make gate-sim` checks the gates on an idle unit
