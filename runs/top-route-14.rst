@@ -114,3 +114,26 @@ from their views only), 35,650 timed endpoints. Coverage 100% and mutants 28 of 
 The long index wires want upper layers or a register stage, the spacing to the H-tree wants the
 tree's wires known to the router as wide wires, and the via stacks want M6 and M7 straps. None of
 that was tried here, and the ECO repair of this top was not run.
+
+Clocks across the hierarchy
+---------------------------
+
+``make check-clock`` on the routed top (6_final.odb with the sign-off run's SS SPEF and the slice's SS
+view) and the routed slice of runs/slice-route-11 (with its sign-off run's SS SPEF):
+
+::
+
+   PASS clk/slice_pins              17.6 ps   at most 20 ps    spread of the eight pins, 319.6 to 337.2 ps
+   FAIL ring_clk/slice_pins         97.3 ps   at most 20 ps    spread of the eight pins, 416.9 to 514.2 ps
+   INFO clk/top_registers          816.3 ps                    mean of 7194, 757.2 to 869.4 ps
+   FAIL clk/insertion              869.4 ps   at most 595 ps   41130 registers, latest sgu_top u_index_distributor/g_slice[2].beat_data[239]$_SDFFCE_PN0P_/CLK
+   FAIL clk/skew                   181.9 ps   at most 100 ps   687.5 to 869.4 ps, earliest u_slice_s0 u_counters/replays[28]$_SDFF_PP0_/CLK
+
+The H-tree still holds the slice ``clk`` pins within 17.6 ps after routing. Two things moved from the
+tree stage's placement parasitics to the routed wires. The top's own registers now sit at a mean of
+816.3 ps, against the 720.2 ps that the tree balanced them to (runs/top-route-13), so they are some
+100 ps later than the slices' registers (about 733 ps: a pin at 320 to 337 ps plus 413 to 418 ps
+inside), and the skew across the hierarchy is 181.9 ps. The ``ring_clk`` pins, within 1 ps after the
+trunk was built (runs/top-cts-3), now spread over 97.3 ps with pin slews up to 241 ps, the latest at
+s2. Both were judged at the tree stage only. Rebalancing the top's branch and the ring trunk on routed
+or global-route parasitics is the next clock work.

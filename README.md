@@ -85,9 +85,9 @@ routed top-route-5 and slice-route-8 (flat-timing-1), and top-route-14 and slice
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
 | scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist of runs/slice-route-11, top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
-| H-tree, slice `clk` pins | within 20 ps | 1.1 ps (335 ps from the west pin, placement parasitics) | runs/top-cts-3 |
-| `ring_clk` slice pins | within 20 ps | 1.0 ps with the ring trunk | runs/top-cts-3 |
-| insertion delay | at most 595 ps | about 718 ps to the mean register (H-tree about 331, slice 386.9 routed; the top's registers balanced to 720.2 ps) | runs/top-route-13, runs/slice-route-11 |
+| H-tree, slice `clk` pins | within 20 ps | 17.6 ps routed at SS (319.6 to 337.2 ps); 1.1 ps at the tree stage (runs/top-cts-3) | `make check-clock` on runs/top-route-14 |
+| `ring_clk` slice pins | within 20 ps | 97.3 ps routed at SS (416.9 to 514.2 ps); 1.0 ps with the ring trunk at the tree stage (runs/top-cts-3) | `make check-clock` on runs/top-route-14 |
+| insertion delay | at most 595 ps | 869.4 ps to the latest register, routed at SS; skew across the hierarchy 181.9 ps against 100 ps (the top's registers at a mean of 816.3 ps, about 100 ps after the slices'); about 718 ps to the mean register as planned at the tree stage | `make check-clock` on runs/top-route-14 and runs/slice-route-11 |
 | top setup and hold after its tree | met | setup -8.7 ps, TNS -0.41 ns (core reset into a link head); hold -26.2 ps at FF, -21.5 ps at SS (fill stream's valid and dest inputs); with the fence gaps -70.2 ps and -9.9 ps (runs/top-route-12a) | runs/top-route-13 |
 | top global route | no overflow | 505 gcells without the fence gaps (76 report entries at the west edge beside slice s0); 102 with them (runs/top-route-12c) | runs/top-route-13 |
 | top setup and hold, routed, extracted | met | setup -157.4 ps, TNS -48.9 ns (index wires to slice n3, core reset into the collector); hold -58.8 ps at FF (ring reset into s0, fill stream's valid and dest inputs); 969 slew and 1 capacitance violations (no ECO repair) | runs/top-route-14 |
@@ -183,8 +183,11 @@ Open, with the cause where it is known:
   The 40 ps setup margin for the repair on the global routes was taken out again, so that the
   committed flow rebuilds the route that the top was built on.
 - Slice utilization: 50.9% routed against 48% (runs/slice-route-11).
-- Insertion delay: about 718 ps against 595 ps. The H-tree takes about 331 ps against 330 ps and the
-  slice's tree 386.9 ps (routed) against 240 ps.
+- Insertion delay and skew across the hierarchy, routed (runs/top-route-14): 869.4 ps to the latest
+  register against 595 ps, and 181.9 ps of skew against 100 ps, because the top's own registers came
+  out some 100 ps later on routed wires than the tree stage balanced them. The `ring_clk` slice pins
+  spread over 97.3 ps. The H-tree takes 320 to 337 ps to the slice pins and the slice's tree about
+  415 ps inside, against 330 and 240 ps planned.
 - Top timing, routed and extracted, without ECO repair (runs/top-route-14): setup -157.4 ps (TNS
   -48.9 ns). The index wires from the distributor at the west end run 445 um to slice n3 through four
   `BUFx16f` wire buffers of 105 to 126 ps each, and the global route already read -162.9 ps, where the
