@@ -137,3 +137,10 @@ inside), and the skew across the hierarchy is 181.9 ps. The ``ring_clk`` pins, w
 trunk was built (runs/top-cts-3), now spread over 97.3 ps with pin slews up to 241 ps, the latest at
 s2. Both were judged at the tree stage only. Rebalancing the top's branch and the ring trunk on routed
 or global-route parasitics is the next clock work.
+
+Scan shift
+----------
+
+``make scan-sim-top`` on the routed netlists of this top and of runs/slice-route-11::
+
+   scan_sim sgu_top: 76 of 76 chains passed, chains hold 4472 of 4472 scan flops of the sgu_slice netlist, 7437 of 7437 scan flops of the sgu_top netlist

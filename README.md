@@ -83,7 +83,7 @@ routed top-route-5 and slice-route-8 (flat-timing-1), and top-route-14 and slice
 | SLVT share | at most 32% of cells | slice 2.7% routed (1,776 of 65,139 cells), top 25.7% routed (10,118 of 39,400 cells) | runs/slice-route-11 (`make pd-slvt-slice`), runs/top-route-14 (`make pd-slvt-top`) |
 | hold buffers | under 10% of cell area per level | slice 3.32% routed (255.3 of 7,685.6 um2); top 9.15% routed (586.8 of 6,413.7 um2, input delay cells included) | runs/slice-route-11 (`make pd-hold-buffers-slice`), runs/top-route-14 (`make pd-hold-buffers-top`) |
 | idle power | at most 15% of full load | 3.4% on placed netlists before the tree (estimate) | `make check-idle-power` |
-| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist of runs/slice-route-11, top 76 of 76 on the routed netlists of top-route-5 and slice-route-8 (4,472 slice and 7,433 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` |
+| scan chains | at most 800 flops, one clock | slice seven of 606 on `clk`, one of 230 on `ring_clk`; top 76 chains; shift simulation passes every chain: slice 8 of 8 on the routed netlist of runs/slice-route-11, top 76 of 76 on the routed netlists of top-route-14 and slice-route-11 (4,472 slice and 7,437 top scan flops) | `make scan-sim-slice`, `make scan-sim-top` (runs/top-route-14) |
 | reset | no control output unknown | passes at both levels | `make reset-sim` |
 | H-tree, slice `clk` pins | within 20 ps | 17.6 ps routed at SS (319.6 to 337.2 ps); 1.1 ps at the tree stage (runs/top-cts-3) | `make check-clock` on runs/top-route-14 |
 | `ring_clk` slice pins | within 20 ps | 97.3 ps routed at SS (416.9 to 514.2 ps); 1.0 ps with the ring trunk at the tree stage (runs/top-cts-3) | `make check-clock` on runs/top-route-14 |
@@ -207,8 +207,7 @@ Open, with the cause where it is known:
   FF. The ring outputs miss hold by up to 123.9 ps at FF because the flat netlist puts the mean
   `ring_clk` arrival, and with it the outputs' reference, on a slice register 181 ps after the top's
   own; which reference the chip will use is not settled.
-- The top's sign-off levels check stays open until the slice has a passing run of its own, and the
-  scan shift simulation has not run on the routed top of the current RTL.
+- The top's sign-off levels check stays open until the slice has a passing run of its own.
 - Mutant survivors (runs/bench-8): slice 21 and 99 and top 27 hold a slice's root clock gate open,
   and slice 100 reads banks whose data no lane uses. None of them reaches a port, and the sign-off
   benches may not look inside the design, so `make gate-sim` checks the gates on an idle unit
