@@ -37,7 +37,8 @@ slices at both corners and misses the ring's entry into the north row by 7.3 ps 
 
 Bench figures come from commit `28ca773` for the slice and `e3b99b4` for the top (the top's RTL and
 bench changed this far after the freeze), and again, with the mutant and coverage figures of both
-levels, from runs/bench-8 on `1d37166`. Flow figures come from the runs named,
+levels, from runs/bench-8 on `1d37166`. With the checks of bench-7 and bench-8 merged, both benches
+passed again on `5b9b5fd` (`--only lock,design,bench` at each level). Flow figures come from the runs named,
 made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
 `3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
