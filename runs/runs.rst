@@ -518,3 +518,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 
      - flat-timing-2.rst
+   * - eco-3
+     - sgu_slice
+     - ECO on slice-route-11's route: repair -99.1 to -22.3, hold to the 15 ps margin; route not clean (82 left with swapped pins kept, 1,279 after a DRT-1231 restart)
+     - -22.3 after repair (not routed)
+     - 
+     - +9.2 after repair (not routed)
+     - 
+     - 82, then 1,279 
+     - 
+     - eco-3.rst
