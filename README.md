@@ -20,7 +20,8 @@ routes clean, and its whole run passes 25 checks (routing, DRC, LVS, clocks and 
 and leaves slack open, with setup -99.1 ps in the compactor's fan-out and hold -8.3 ps on two fill
 hops at FF, and slew on 173 pins (runs/slice-route-11). Its ECO repair reaches -22.3 ps, but the
 repair's route has not yet finished clean: it left 82 violations, 54 of them shorts on M1 at cells
-whose pins the repair had swapped, which the ECO now routes again (runs/eco-3).
+whose pins the repair had swapped. The ECO now routes those cells again, which leaves nothing on M1,
+but a restart after a pin-access error ended at 1,279 violations on M2 to M5 (runs/eco-3).
 
 The RTL is frozen (doc/plan.rst, RTL freeze) but for one change to the top that the runs called
 for: its stream inputs now go straight into registers, and the specification's stream rules and the
@@ -179,7 +180,8 @@ Open, with the cause where it is known:
   enable stays at about -22 ps in every run) and now repairs hold up to the 15 ps margin. Its route
   has not finished clean: memory ran out three times beside the top's route and bench builds, and
   then 82 violations stayed, 54 of them M1 shorts at 27 cells whose pins repair_timing had swapped.
-  Those cells are now routed again as changed cells (runs/eco-3). So the slice's GDS, views and
+  Those cells are now routed again as changed cells, and no M1 violation is left, but after a
+  DRT-1231 restart the route ended seven passes at 1,279 violations (runs/eco-3). So the slice's GDS, views and
   sign-off run are of the unrepaired route, and slew on 173 pins at SS (worst 0.386 ns) is open too.
   The 40 ps setup margin for the repair on the global routes was taken out again, so that the
   committed flow rebuilds the route that the top was built on.
