@@ -39,8 +39,8 @@ slices at both corners and misses the ring's entry into the north row by 7.3 ps 
 Bench figures come from commit `28ca773` for the slice and `e3b99b4` for the top (the top's RTL and
 bench changed this far after the freeze), and again, with the mutant and coverage figures of both
 levels, from runs/bench-8 on `1d37166`. With the checks of bench-7 and bench-8 merged, both benches
-passed again on `5b9b5fd` (`--only lock,design,bench` at each level). Flow figures come from the runs named,
-made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
+passed again on `5b9b5fd` (`--only lock,design,bench` at each level). Flow figures come from the
+runs named, made on commits `025352e` to `f39a74c`, from `3592b23` for runs slice-route-4, slice-route-5 and
 top-route-2 (the top's stages up to routing on `d1be4fb`), from `b48a6b4` for slice-route-6 and
 `3e5eda5` for top-route-3 (both rebuilt from an empty build folder), from `d758eac` and `e27ab36` for the trial
 htree-route-1, from `c5a4377` for slice-route-7 (its ECO report and finishing on `53fa37a`), from `53fa37a`
@@ -181,8 +181,9 @@ Open, with the cause where it is known:
   has not finished clean: memory ran out three times beside the top's route and bench builds, and
   then 82 violations stayed, 54 of them M1 shorts at 27 cells whose pins repair_timing had swapped.
   Those cells are now routed again as changed cells, and no M1 violation is left, but after a
-  DRT-1231 restart the route ended seven passes at 1,279 violations (runs/eco-3). So the slice's GDS, views and
-  sign-off run are of the unrepaired route, and slew on 173 pins at SS (worst 0.386 ns) is open too.
+  DRT-1231 restart the route ended seven passes at 1,279 violations (runs/eco-3). So the slice's GDS,
+  views and sign-off run are of the unrepaired route, and slew on 173 pins at SS (worst 0.386 ns) is
+  open too.
   The 40 ps setup margin for the repair on the global routes was taken out again, so that the
   committed flow rebuilds the route that the top was built on.
 - Slice utilization: 50.9% routed against 48% (runs/slice-route-11).
