@@ -144,3 +144,21 @@ Scan shift
 ``make scan-sim-top`` on the routed netlists of this top and of runs/slice-route-11::
 
    scan_sim sgu_top: 76 of 76 chains passed, chains hold 4472 of 4472 scan flops of the sgu_slice netlist, 7437 of 7437 scan flops of the sgu_top netlist
+
+ECO repair, not routed
+----------------------
+
+The top's ECO with its repair (``make top-eco``, design, setup and hold) was started on ``6a029bb``
+and stopped at landing, during the route of its changes. Its repair on the extracted top:
+
+::
+
+   [INFO RSZ-0038] Inserted 181 buffers in 202 nets.
+   final | 0 | 342 | 0 | 17 | 30 | +0.0% | -29.240 | -101.0 | -567.2 | 82 | u_index_distributor/g_slice\[3\].
+   [INFO RSZ-0046] Found 1292 endpoints with hold violations.
+   final | 0 | 5 | 0 | +0.0% | -63.636 | -850.277 | u_index_distributor/g_slice[3].beat_data[191]$_DFFE_PP_/D
+   eco: 1247 instances added, resized or moved, 4552 with their neighbours; 9215 nets routed again
+
+Setup went from -157.4 to -29.2 ps (82 endpoints, the distributor's beats for slice 3) and the 312
+slew violations were repaired, but hold repair placed only 5 buffers and left -63.6 ps. These are
+figures before routing, and the hold repair's limit was not looked into.
