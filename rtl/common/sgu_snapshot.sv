@@ -22,6 +22,7 @@ module sgu_snapshot #(
   logic request_core;
   logic acknowledge;
   logic acknowledge_ring;
+  logic request_answered;
   logic [WIDTH-1:0] held;
 
   // Core side
@@ -56,16 +57,21 @@ module sgu_snapshot #(
     .q   (acknowledge_ring)
   );
 
-  // The request leaves reset at 1 while the acknowledge resets to 0, so after
-  // both resets the first copy waits for a capture and never takes the
-  // uninitialized holding register.
+  // The core side keeps its acknowledge across a ring reset, so the first
+  // match after the release can answer a request from before it, or come from
+  // power-up state. That match only toggles the request, and the first copy is
+  // one that the core side captured after the release.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b1;
+      request_answered <= 1'b0;
       ring_value <= '0;
     end else if (acknowledge_ring == request) begin
       request <= ~request;
-      ring_value <= held;
+      request_answered <= 1'b1;
+      if (request_answered) begin
+        ring_value <= held;
+      end
     end
   end
 
