@@ -72,17 +72,18 @@ set_input_delay {*}$core -min 0 [get_ports act_credit]
 
 # Fill chain
 # A hop runs from the west neighbour's fill_out register across a channel of at most 12 um (about 5 ps)
-# into this slice's hop register. Of the 862 ps, the OCV term and the 20 ps pin skew leave 785 ps. We give
-# 300 ps to the sending slice (register to fill_out) and 480 ps to the receiving one (fill_in to register),
-# so fill_in arrives by 300 + 5 + 20 + 57 = 382 ps and fill_out must leave 5 + 20 + 57 + 480 = 562 ps.
+# into this slice's hop register. Of the 862 ps, the channel, the OCV term and the 20 ps pin skew leave
+# 780 ps. fill_in arrives by 385 ps and fill_out must leave 565 ps before the capturing edge, which gives
+# the sending slice 297 ps (register to fill_out) and the receiving one 477 ps (fill_in to register), so
+# 297 + 5 + 20 + 57 + 477 = 856 ps and the hop keeps 6 ps.
 # For hold, the neighbour's clock may lead ours by the OCV term on the uncommon H-tree, 8 ps of uncertainty
 # and the 20 ps pin skew, about 85 ps in all. The -85 ps minimum below makes the slice carry that hold
 # delay on its own fill_in and ring_in paths, so the top adds no buffers in the channels.
 set fill_inputs [get_ports {fill_in_valid fill_in_mask[*] fill_in_addr[*] fill_in_data[*]}]
-set_input_delay {*}$core -max 380 $fill_inputs
+set_input_delay {*}$core -max 385 $fill_inputs
 set_input_delay {*}$core -min -85 $fill_inputs
 set fill_outputs [get_ports {fill_out_valid fill_out_mask[*] fill_out_addr[*] fill_out_data[*]}]
-set_output_delay {*}$core -max 560 $fill_outputs
+set_output_delay {*}$core -max 565 $fill_outputs
 set_output_delay {*}$core -min 0 $fill_outputs
 
 # Register ring

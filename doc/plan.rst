@@ -445,11 +445,11 @@ two slice pins may differ by 20 ps. One set of slice budgets holds in all eight 
      - 550 ps
      - 500 um to the collector about 280 ps, FIFO entry select and setup about 70 ps and OCV make about 410 ps
    * - ``fill_in_*`` (in)
-     - 380 ps
-     - 300 ps in the sending slice, 5 ps across the channel, 20 ps of pin skew and 57 ps of OCV
+     - 385 ps
+     - 303 ps in the sending slice, 5 ps across the channel, 20 ps of pin skew and 57 ps of OCV
    * - ``fill_out_*`` (out)
-     - 560 ps
-     - the receiving slice's 480 ps, the channel, skew and OCV
+     - 565 ps
+     - the receiving slice's 483 ps, the channel, skew and OCV
    * - ``fill_in_*`` and ``ring_in_*`` (minimum)
      - -85 ps
      - neighbour hold, below
@@ -457,9 +457,9 @@ two slice pins may differ by 20 ps. One set of slice budgets holds in all eight 
      - 5 ns
      - half the 10 ns period to each side
 
-The slice's constraints carry these figures. Note that the fill budgets as rounded (380 and 560 ps)
-add up to 4 ps more than the 862 ps they share (302 + 5 + 20 + 57 + 482 = 866 ps). Rounding them to 385
-and 565 ps closes the sum.
+The slice's constraints carry these figures. The two fill budgets leave the sending slice 297 ps and
+the receiving slice 477 ps of the 862 ps, so a hop at both limits takes 297 + 5 + 20 + 57 + 477 = 856 ps
+and keeps 6 ps.
 
 Neighbour hold
 ~~~~~~~~~~~~~~

@@ -66,11 +66,11 @@ output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "fill_in_*"
-input_ns = [-0.085, 0.380]
+input_ns = [-0.085, 0.385]
 
 [[timing.port]]
 name = "fill_out_*"
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.565]
 
 [[timing.port]]
 name = "ring_in_*"
