@@ -157,6 +157,8 @@ pd-slvt-top:
 check-hold-buffers-bad:
 	$(call pd_expect_fail,hold_buffers_bad.log,CHECK_DEF=tests/cases/cells_bad.def $(PD_OPENROAD) \
 	  scripts/check_hold_buffers.tcl,^FAIL hold_buffers/)
+	$(call pd_expect_fail,hold_kinds_bad.log,CHECK_DEF=tests/cases/hold_kinds_bad.def $(PD_OPENROAD) \
+	  scripts/check_hold_buffers.tcl,^FAIL hold_buffers/sgu_fragment +12\.[0-9]+ %)
 
 check-slvt-bad:
 	$(call pd_expect_fail,slvt_bad.log,CHECK_DEF=tests/cases/cells_bad.def $(PD_OPENROAD) scripts/check_slvt.tcl,^FAIL slvt/)

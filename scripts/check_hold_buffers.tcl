@@ -11,8 +11,9 @@ check_run {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # OpenROAD's hold repair names each buffer it inserts hold<N>, and the top's fixed input delay cells
-  # are hold_input_<N>.
+  # Every hold step names its cells: OpenROAD's hold repair hold<N>, the top's fixed input delays
+  # hold_input_<N>, the slice's chain-input delays chain_hold_<N>_<stage> and the ECO's delay cells
+  # eco_hold_delay<N>.
   set cell_area 0.0
   set cell_count 0
   set hold_area 0.0
@@ -26,7 +27,7 @@ check_run {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
-    if {[regexp {(^|/)hold(_input_)?[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)(hold(_input_)?[0-9]+|chain_hold_[0-9]+_[0-9]+|eco_hold_delay[0-9]+)$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
       dict incr hold_masters [$master getName]
