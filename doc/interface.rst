@@ -395,7 +395,9 @@ Slice registers:
 A snapshot register lives in the ``clk`` domain and is copied to the ring side by a request and
 acknowledge handshake that repeats on its own. A read returns a value that the counter held at most
 16 ``ring_clk`` cycles earlier. Within 16 ``ring_clk`` cycles after a ring reset ends a snapshot read
-returns either 0 or a copy of the counter taken during that reset, and within 16 ``ring_clk`` cycles after a core reset ends it may return the value from
+returns either 0 or a value that the counter held after the reset ended, because the ring side takes
+its first copy only from a request raised after the release. A read therefore never returns a value
+from before a ring reset, or a holding register that was never loaded. Within 16 ``ring_clk`` cycles after a core reset ends it may return the value from
 before that reset. The core side of the handshake has no reset, so a core reset alone never makes
 the ring side copy a value while it changes.
 
