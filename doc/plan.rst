@@ -830,3 +830,10 @@ Changes after the freeze:
      - runs/slice-cts-3: the rank-order stage took 22 logic levels and met setup only with about 57 ps
        of useful skew on its 896 window registers, which the revised clock budget no longer allows
        (runs/decoder-timing)
+   * - ``f483f46``
+     - both levels (``sgu_snapshot``): the first acknowledge after a ring reset only toggles the
+       request, so the ring side's first copy is one captured after the release; the specification's
+       snapshot rule changed with it
+     - runs/bench-13: a ring reset that started a few ``clk`` cycles after a capture let BUSY read
+       0x57, a value from before the reset, three to five ring cycles after the release, and after
+       power-up the ring side read the holding register that was never loaded
