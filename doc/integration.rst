@@ -296,8 +296,8 @@ sampled high again.
        Index beats accepted in ``t`` to ``t+3`` are dropped, and a fill beat accepted then may or
        may not be written.
      - The core is cleared for the last time at the end of ``r+3``. ``idx_tready`` and
-       ``fill_tready`` stay low for at most 8 cycles after the release, and a first fill beat that
-       waits across it is taken by the ninth cycle after it. The links start empty.
+       ``fill_tready`` may stay low up to cycle ``r+8``, and a first fill beat that waits across the
+       reset is taken by cycle ``r+9``. The links start empty.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - ``ring_out_valid`` is 0 from ``t+1``, and ``ring_in_valid`` is ignored in every cycle in

@@ -199,7 +199,8 @@ breaks it may overwrite the previous beat to that slice.
 
 ``idx_tready`` is low:
 
-* while the core is in reset (see Resets) and for at most 8 cycles after ``rst_n`` rises,
+* while the core is in reset (see Resets) and up to cycle ``r+8``, where ``r`` is the first cycle in
+  which ``rst_n`` is sampled high,
 * while the stream enable (ring register ``CONTROL.enable``) is 0, from at most 6 cycles after the
   register is written,
 * while some slice would have fewer than four free words in its index buffer if the previous cycle's
@@ -235,19 +236,20 @@ cycle after the word is first on its link when the link's FIFO holds nothing ahe
 does not wait for the word to be taken, so a word that waits behind others or behind a low
 ``act_ready`` may leave after the beat. For example, a first beat for ``s1`` offered
 in cycle 200 is taken by cycle 203 if ``s1`` owes no list, and by cycle 232 if link 1 delivers the
-end of its last list in cycle 230. After a core reset the beat may wait until the ninth cycle after
-``rst_n`` rises.
-``fill_tready`` is also low while the core is in reset and just after it, and while the stream
+end of its last list in cycle 230. A first beat that waits across a core reset is taken by cycle
+``r+9``, with ``r`` as in Index stream rules.
+``fill_tready`` is also low while the core is in reset and up to cycle ``r+8``, and while the stream
 enable is 0, with the same delays as ``idx_tready``. Within a tile the fill stream takes one beat a
 cycle.
 
 A write to ``CONTROL`` lands in the first ``clk`` cycle that ends no earlier than the ``ring_clk``
 edge at which the controller performs it. After a write of 1 that lands in cycle ``w``, the unit
-counts as enabled from cycle ``w+1``. After a write of 0 it may still count as enabled until the
-streams stop, and the latest cycles above do not apply to a beat that is still waiting when the
-write lands. For example, a first beat that is offered while the enable is 0 and held is taken in
-cycle ``w+3`` or ``w+4`` if no named slice owes a list, because ``idx_tready`` is still low in cycle
-``w+2``. Which of the two it is depends on where the write falls against ``clk``.
+counts as enabled from cycle ``w+1``, and ``idx_tready`` is high by cycle ``w+3`` unless another rule
+holds it low. After a write of 0 it may still count as enabled until the streams stop, and the latest
+cycles above do not apply to a beat that is still waiting when the write lands. For example, a first
+beat that is offered while the enable is 0 and held is taken in cycle ``w+3`` or ``w+4`` if no named
+slice owes a list, because ``idx_tready`` is still low in cycle ``w+2``. Which of the two it is
+depends on where the write falls against ``clk``.
 
 Tile and list fence
 ~~~~~~~~~~~~~~~~~~~
@@ -281,8 +283,9 @@ Latency
 On an idle unit and without bank conflicts, the first link word that an index beat closes leaves on
 the east pins at most 17 cycles after the beat is accepted on the west pins: one cycle in the beat
 register, up to three in serialization (word 3 of a beat), twelve in the slice and one in the
-collector. Further link words closed by the same index word follow one a cycle, as in the slice
-(Slice, Latency). The bench figure
+collector. Word ``j`` of a beat accepted in cycle ``a`` is on its slice's ``idx_*`` in cycle
+``a+1+j``, so the first link word that it closes leaves by cycle ``a+14+j``. Further link words
+closed by the same index word follow one a cycle, as in the slice (Slice, Latency). The bench figure
 ``latency_cycles`` counts the worst case over the word positions of a beat, with lists of one beat
 that select a single position, so it is bounded by the same count, which is also the unit's limit.
 
@@ -313,7 +316,7 @@ a message addressed to it at the ``ring_clk`` edge after the one that takes the 
      - set by the target; 0 on entry
    * - 41
      - ``error``
-     - set by the target for an unknown address
+     - set by the target for an unknown address; 0 on entry
    * - 40
      - reserved
      - passed unchanged
@@ -359,7 +362,7 @@ Controller registers:
      - read
      - 0
      - bit k: slice k has an accepted list that the unit does not yet count as returned, as in Fill
-       stream rules (snapshot)
+       stream rules, and a list counts from its first beat (snapshot)
 
 Slice registers:
 
@@ -398,7 +401,8 @@ acknowledge handshake that repeats on its own. A read returns a value that the c
 returns either 0 or a value that the counter held after the reset ended, because the ring side takes
 its first copy only from a request raised after the release. A read therefore never returns a value
 from before a ring reset, or a holding register that was never loaded. Within 16 ``ring_clk`` cycles after a core reset ends it may return the value from
-before that reset. The core side of the handshake has no reset, so a core reset alone never makes
+before that reset. A count taken during a core reset, before the clear, may include words that the
+reset drops. The core side of the handshake has no reset, so a core reset alone never makes
 the ring side copy a value while it changes.
 
 Resets
@@ -528,7 +532,8 @@ next cycle with its mask shifted down by one (``fill_out_mask = {1'b0, fill_in_m
 other fields unchanged. ``fill_out_valid`` is ``fill_in_valid`` registered and is 0 when the shifted
 mask is 0. The slice writes the beat into its banks when ``fill_in_mask[0]`` is set: bytes 0 to 7 go
 to bank ``2a[1:0]`` and bytes 8 to 15 to bank ``2a[1:0]+1``, word ``a[9:2]``, where ``a`` is
-``fill_in_addr``. The write is complete three cycles after the beat is on ``fill_in``.
+``fill_in_addr``. The write is complete three cycles after the beat is on ``fill_in``. A beat with
+``fill_in_mask[0]`` set must not arrive while the slice holds a list.
 
 Ring node
 ~~~~~~~~~
@@ -558,12 +563,13 @@ Latency
 
 Latency is counted per link word, from the index word that closes it. A link word is closed by the
 index word that brings its eighth position together with a ninth (or more), or by the word with
-``last``. On an idle slice and without bank conflicts, the first link word closed by a word that is on
-``idx_*`` in cycle ``t`` is on ``act_*`` in cycle ``t+12`` at the latest, and each further link word
-closed by the same index word follows one cycle after the one before (a word of 16 positions with
-``last`` closes two, in ``t+12`` and ``t+13``). A link word whose eighth position is not followed by
-a ninth waits for the next word or for ``last``, as Bank conflicts and merges describes. The bench
-figure ``latency_cycles`` at this level must be at most 12.
+``last``. An idle slice holds no word of any list. On an idle slice and without bank conflicts, the
+first link word closed by a word that is on ``idx_*`` in cycle ``t`` is on ``act_*`` in cycle
+``t+12`` at the latest, and each further link word closed by the same index word follows one cycle
+after the one before (a word of 16 positions with ``last`` closes two, in ``t+12`` and ``t+13``). A
+link word whose eighth position is not followed by a ninth waits for the next word or for ``last``,
+as Bank conflicts and merges describes. The bench figure ``latency_cycles`` at this level must be at
+most 12.
 
 Bank conflicts and merges
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +586,9 @@ Throughput
 ~~~~~~~~~~
 
 Without conflicts, with credits available and an index word ready, a slice sends one full link word
-(eight activations) a cycle at 25% density or more. An index word counts as ready from the latest cycle that
+(eight activations) a cycle at 25% density or more, that is, while every index word of the list
+selects at least 16 positions. Below that no cycle is promised, and the rates in *Harris-SGU plan*,
+DECODE_WINDOW, are only averages. An index word counts as ready from the latest cycle that
 Latency allows for its first link word, so a link word of such a word leaves by that cycle or in
 the cycle after the link word before it, whichever is later. The decoder reads one index word a cycle, so a
 list below 12.5% density is limited to 64 positions a cycle.

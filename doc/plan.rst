@@ -577,9 +577,10 @@ window     6.25%  12.5%  18.75%  25%    50%
 At 64 a slice reaches eight a cycle from about 20% density, and below that it is held to 64
 positions a cycle. At 32 the slice misses eight a cycle at 25% as well (7.1 on random bitmaps and
 6.7 on words of exactly 16 nonzeros), so 32 does not meet the throughput target and is only a
-fallback for size. It misses the latency limits as well, because a bitmap word takes two decode
-cycles. Above 64 nothing is gained, because the index buffer and the index port deliver
-one 64-bit word a cycle. The RTL accepts 64 and 32.
+fallback for size. It misses the latency limits as well (``t+13`` at the slice for a bitmap word,
+``t+12`` for a run-length word), because a bitmap word takes two decode cycles. Above 64 nothing is
+gained, because the index buffer and the index port deliver one 64-bit word a cycle. The RTL accepts
+64 and 32.
 
 The decoder and compactor grow roughly with the number of positions they select from (the window
 and the held tail). The first synthesis (run slice-place-1 in ``runs/``) gave 58,127 slice cells

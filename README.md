@@ -34,7 +34,7 @@ runs/runs.rst lists the older ones.
 | --- | --- | --- | --- |
 | slice throughput | 8 activations a cycle | 8.00 (sustained, conflict-free, 25%) | slice bench `workload` (runs/decoder-timing, `2c1eaa7`) |
 | unit throughput | 64 activations a cycle | 64.00; random 25% bitmaps 62.74 | top bench `workload`, `random_bitmaps` (runs/decoder-timing) |
-| slice latency | at most 12 cycles | 12, counted per link word from the index word that closes it; each further link word of that index word one cycle later | slice bench `workload` and timed `latency` case (runs/bench-10, runs/bench-11) |
+| slice latency | at most 12 cycles | 12 on an idle slice, counted per link word from the index word that closes it; each further link word of that index word one cycle later | slice bench `workload` and timed `latency` case (runs/bench-10, runs/bench-11) |
 | unit latency | at most 17 cycles | 17, counted the same way | top bench `workload` and `latency` case (runs/bench-10; 16 of 16 bench items on `1d1dba2`) |
 | insertion delay | at most 595 ps | about 583 ps to the latest register: slice pins 289.3 to 298.6 ps on the routed top of the new die, slice registers 238.7 to 284.5 ps behind the pin (estimate from two runs, SS, extracted); 803.5 ps measured on the first outline | runs/top-route-18, runs/slice-route-17, `make check-clock` on runs/top-route-15 |
 | skew across the hierarchy | at most 100 ps | about 113 ps on the new die (the top's registers about 60 ps before the slices' mean; its route offsets are now set from that run); 178.2 ps on the first outline | runs/top-route-18 with runs/slice-route-17, runs/top-route-15 |
