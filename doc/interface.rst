@@ -244,7 +244,7 @@ cycle.
 
 A write to ``CONTROL`` lands in the first ``clk`` cycle that ends no earlier than the ``ring_clk``
 edge at which the controller performs it. After a write of 1 that lands in cycle ``w``, the unit
-counts as enabled from cycle ``w+1``, and ``idx_tready`` is high by cycle ``w+3`` unless another rule
+counts as enabled from cycle ``w+1``, and ``idx_tready`` is high by cycle ``w+4`` unless another rule
 holds it low. After a write of 0 it may still count as enabled until the streams stop, and the latest
 cycles above do not apply to a beat that is still waiting when the write lands. For example, a first
 beat that is offered while the enable is 0 and held is taken in cycle ``w+3`` or ``w+4`` if no named
