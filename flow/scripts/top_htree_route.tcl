@@ -49,12 +49,9 @@ if {!$ring_nets} {
   error "no ring_trunk_* net: the placement's ring trunk script must run first"
 }
 
-# The clock range reaches only the nets that drive no sink. The row nets of both trunks drive slice clock
-# pins, so the router took them as signals and ran the ring_clk rows 162 um on M4 and the H-tree's row legs
-# 34 um on M3 (runs/top-route-15). This session routes the trunks alone, so the signal range is M6-M7 too,
-# and the stacks down to the buffers' M1 pins and the slices' M5 pins come as they do for any cell pin
-# below the lowest layer.
-set_routing_layers -signal M6-M7 -clock M6-M7
+# The flow drops MIN_ROUTING_LAYER and MAX_ROUTING_LAYER before this stage, so the top's signal range
+# from config.mk is written out here.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_nets_to_route $htree_nets
 global_route -allow_congestion -verbose
 
