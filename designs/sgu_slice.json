@@ -15,8 +15,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=idle", "+test=cases", "+test=random_bitmaps +seed=3", "+test=conflicts", "+test=stalls +seed=5",
-                 "+test=fill", "+test=ring", "+test=core_reset +seed=7", "+test=ring_reset +seed=11", "+test=both_resets +seed=13",
-                 "+test=short_resets +seed=17"]
+                 "+test=fill", "+test=ring", "+test=core_reset +seed=7", "+test=snapshot_ring_reset +seed=19 +verilator+rand+reset+1",
+                 "+test=both_resets +seed=13", "+test=short_resets +seed=17"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sgu_model.py",

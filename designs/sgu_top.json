@@ -53,7 +53,7 @@
       "+test=fence",
       "+test=ring",
       "+test=core_reset +seed=7",
-      "+test=ring_reset +seed=11",
+      "+test=snapshot_ring_reset +seed=19 +verilator+rand+reset+1",
       "+test=both_resets +seed=13"
     ]
   },

@@ -68,8 +68,9 @@ counters_t      previous_final [MODEL_LINKS];
 bit             previous_known = 0;
 longint         core_reset_start_ps = 0;
 longint         core_reset_end_ps = 0;
-longint         ring_reset_start_ps = -1000000000;
 longint         ring_reset_end_ps = -1000000000;
+int             reads_after_ring_reset = 0;
+int             zeros_after_ring_reset = 0;
 longint         worst_latency = 0;
 bit             measure_latency = 0;
 longint         uncertain_bytes_read = 0;
@@ -381,37 +382,51 @@ function automatic void snapshot_core_reset(int link, bit start_known);
   previous_known = start_known;
 endfunction
 
-// A read returns a value the counter held at most 16 ring cycles before it, or just after a
-// reset the value from before it. Only words seen at the link bound the count from below,
-// and upper bounds the count from above.
+// A read returns a value the counter held at most 16 ring cycles before it, or just after a core
+// reset the value from before it. Within 16 ring cycles after a ring reset ends it returns 0 or a
+// value held after that end, so there the window starts at the end and a value from before the
+// core reset counts only if the core reset began at about that end or later. Only words seen at
+// the link bound the count from below, and upper bounds the count from above.
 function automatic void check_snapshot(int link, int address, int unsigned value,
                                        longint entry_ps, int unsigned upper, string what);
-  longint window_ps = entry_ps - longint'(16.0 * RING_PERIOD_NS * 1000.0) - longint'(2.0 * clk_period_ns * 1000.0);
-  longint settle_ps = core_reset_end_ps + longint'(16.0 * RING_PERIOD_NS * 1000.0) + longint'(2.0 * clk_period_ns * 1000.0);
+  longint age_ps = longint'(16.0 * RING_PERIOD_NS * 1000.0);
+  longint margin_ps = longint'(2.0 * clk_period_ns * 1000.0);
+  longint window_ps = entry_ps - age_ps - margin_ps;
+  longint settle_ps = core_reset_end_ps + age_ps + margin_ps;
+  bit after_ring_reset = entry_ps <= ring_reset_end_ps + age_ps;
+  bit previous_allowed = !after_ring_reset || core_reset_start_ps + 4 * margin_ps > ring_reset_end_ps;
   int unsigned lower = 0;
   int unsigned previous_lower;
   bit ok = 0;
-  // Soon after a ring reset the ring side may still hold a copy from before that reset
-  if (entry_ps <= ring_reset_end_ps + longint'(16.0 * RING_PERIOD_NS * 1000.0) &&
-      ring_reset_start_ps - longint'(16.0 * RING_PERIOD_NS * 1000.0) < window_ps)
-    window_ps = ring_reset_start_ps - longint'(16.0 * RING_PERIOD_NS * 1000.0);
+  if (after_ring_reset) begin
+    reads_after_ring_reset++;
+    zeros_after_ring_reset += value == 0 ? 1 : 0;
+    if (window_ps < ring_reset_end_ps - margin_ps)
+      window_ps = ring_reset_end_ps - margin_ps;
+  end
   if (window_ps >= core_reset_start_ps)
     lower = counter_field(counters_at(link, 0, window_ps), address);
   if (lower <= value && value <= upper)
     ok = 1;
   // The window reaches back before the last core reset, or the reset has not settled yet
-  if (!ok && (window_ps < core_reset_start_ps || core_reset_end_ps < core_reset_start_ps || entry_ps <= settle_ps)) begin
+  if (!ok && previous_allowed &&
+      (window_ps < core_reset_start_ps || core_reset_end_ps < core_reset_start_ps || entry_ps <= settle_ps)) begin
     if (!previous_known)
       ok = 1;
     previous_lower = counter_field(counters_at(link, 1, window_ps), address);
     if (previous_lower <= value && value <= counter_field(previous_final[link], address))
       ok = 1;
   end
-  if (!ok && value == 0 && entry_ps <= ring_reset_end_ps + longint'(16.0 * RING_PERIOD_NS * 1000.0)) begin
+  if (!ok && value == 0 && after_ring_reset) begin
     $display("note: %s read 0 within 16 ring cycles of a ring reset", what);
     ok = 1;
   end
-  if (!ok)
+  if (!ok && after_ring_reset)
+    fail($sformatf("%s read %0d, expected 0 or %0d to %0d (message entered %0.1f ns after a ring reset ended at %0.1f ns, last core reset %0.1f to %0.1f ns)",
+                   what, value, lower, upper, real'(entry_ps - ring_reset_end_ps) / 1000.0,
+                   real'(ring_reset_end_ps) / 1000.0, real'(core_reset_start_ps) / 1000.0,
+                   real'(core_reset_end_ps) / 1000.0));
+  else if (!ok)
     fail($sformatf("%s read %0d, expected %0d to %0d (message entered at %0.1f ns, last core reset %0.1f to %0.1f ns)",
                    what, value, lower, upper, real'(entry_ps) / 1000.0, real'(core_reset_start_ps) / 1000.0,
                    real'(core_reset_end_ps) / 1000.0));

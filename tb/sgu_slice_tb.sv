@@ -563,7 +563,6 @@ module sgu_slice_tb;
     if (!ring_rst_n && ring_rst_previous) begin
       ring_reset_count++;
       ring_reset_start_cycle = ring_cycle;
-      ring_reset_start_ps = now_ps();
       ring_expected.delete();
       scratch = '0;
       if (ring_release_ready) begin
@@ -908,6 +907,7 @@ module sgu_slice_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "snapshot_ring_reset": run_snapshot_ring_reset();
       "both_resets": run_both_resets();
       "short_resets": run_short_resets();
       default: fail($sformatf("unknown run %s", test_name));
@@ -1493,6 +1493,57 @@ module sgu_slice_tb;
       wait_ring_drained();
     end
     traffic_on = 0;
+  endtask
+
+  // Counter reads in every ring cycle from the release cycle of a ring reset, in turn
+  localparam int SNAPSHOT_READS = 21;
+  localparam int SNAPSHOT_ATTEMPTS = 72;
+
+  task automatic queue_snapshot_reads();
+    for (int i = 0; i < SNAPSHOT_READS; i++)
+      ring_send(0, 0, i % 3, $urandom);
+  endtask
+
+  // The run starts from all ones (+verilator+rand+reset+1). The snapshot's acknowledge, request
+  // synchronizer and holding register then start at 1, and no reset clears them.
+  task automatic run_snapshot_ring_reset();
+    cycle_limit = 60000;
+
+    // Power-up, with the counters cleared before the ring reset ends
+    // The pin is low from time zero, so the first ring edge is already a cycle of the reset
+    core_reset_left = 16;
+    ring_reset_left = RING_RESET_MIN - 1;
+    checks_armed = 1;
+    queue_snapshot_reads();
+    while (!checks_on || !ring_checks_on)
+      @(posedge clk);
+    while (core_reset_left > 0 || !rst_previous || ring_reset_left > 0 || !ring_rst_previous)
+      @(posedge clk);
+    previous_known = 0;
+    wait_ring_drained();
+    fill_tile(1024);
+    ring_reset_rounds(0);
+
+    // Resets shortly after the core side takes a copy, at the slice's minimum and at the unit's
+    // The offset moves the reset through every phase of the handshake.
+    traffic_kind = MIXED;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    traffic_on = 1;
+    for (int attempt = 0; attempt < SNAPSHOT_ATTEMPTS; attempt++) begin
+      wait_ring_cycles(1);
+      wait_cycles(attempt % 36 * 2);
+      queue_snapshot_reads();
+      ring_release_messages = ring_queue;
+      ring_release_ready = 1;
+      ring_queue.delete();
+      ring_reset(attempt % 2 == 0 ? RING_RESET_MIN : 8);
+      wait_ring_drained();
+    end
+    traffic_on = 0;
+    read_counters_settled();
+    $display("snapshot: %0d reads within 16 ring cycles after a ring reset, %0d of them 0", reads_after_ring_reset,
+             zeros_after_ring_reset);
   endtask
 
   task automatic run_both_resets();

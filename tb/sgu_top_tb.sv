@@ -243,6 +243,8 @@ module sgu_top_tb;
 
   int          busy_class [LINKS];
   longint      busy_since [LINKS];
+  int          busy_reads_after_ring_reset = 0;
+  int          busy_zeros_after_ring_reset = 0;
 
   bit            burst_watch = 0;
   int            burst_words [LINKS];
@@ -1092,7 +1094,6 @@ module sgu_top_tb;
   task automatic sample_ring_reset();
     if (!ring_rst_n && ring_rst_previous) begin
       ring_reset_count++;
-      ring_reset_start_ps = now_ps();
       ring_expected.delete();
       controller_scratch = '0;
       for (int k = 0; k < LINKS; k++)
@@ -1189,15 +1190,43 @@ module sgu_top_tb;
     end
   endtask
 
+  // Within 16 ring cycles after a ring reset ends BUSY reads 0 or a value held after that end, so
+  // there a bit is judged by its class from shortly before the end. The bench sees a list return
+  // a cycle or two after the unit counts it, and eight cycles cover that.
   function automatic void check_busy(logic [31:0] value, longint entry_ps);
     longint window_ps = entry_ps - longint'(17.0 * RING_PERIOD_NS * 1000.0);
+    longint release_ps = ring_reset_end_ps - longint'(8.0 * clk_period_ns * 1000.0);
+    bit after_ring_reset = entry_ps <= ring_reset_end_ps + longint'(16.0 * RING_PERIOD_NS * 1000.0);
+    logic [7:0] judged;
+    logic [7:0] wanted;
     if (value[31:8] !== '0)
       fail($sformatf("BUSY read %08h, upper bits set", value));
+    if (after_ring_reset) begin
+      busy_reads_after_ring_reset++;
+      if (value == 0) begin
+        busy_zeros_after_ring_reset++;
+        return;
+      end
+      if (window_ps < release_ps)
+        window_ps = release_ps;
+    end
     if (window_ps < core_reset_end_ps)
       return;
+    judged = '0;
+    wanted = '0;
     for (int k = 0; k < LINKS; k++)
-      if (busy_class[k] != 2 && busy_since[k] <= window_ps && value[k] !== busy_class[k][0])
-        fail($sformatf("BUSY bit %0d read %0d, expected %0d", k, value[k], busy_class[k]));
+      if (busy_class[k] != 2 && busy_since[k] <= window_ps) begin
+        judged[k] = 1'b1;
+        wanted[k] = busy_class[k][0];
+      end
+    if (after_ring_reset && (value[7:0] & judged) !== wanted)
+      fail($sformatf("BUSY read %02h, message entered %0.1f ns after a ring reset ended at %0.1f ns, where bits %02h must read %02h",
+                     value[7:0], real'(entry_ps - ring_reset_end_ps) / 1000.0, real'(ring_reset_end_ps) / 1000.0,
+                     judged, wanted));
+    else if (!after_ring_reset)
+      for (int k = 0; k < LINKS; k++)
+        if (judged[k] && value[k] !== wanted[k])
+          fail($sformatf("BUSY bit %0d read %0d, expected %0d", k, value[k], busy_class[k]));
   endfunction
 
   // Case replay
@@ -1666,6 +1695,7 @@ module sgu_top_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "snapshot_ring_reset": run_snapshot_ring_reset();
       "both_resets": run_both_resets();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
@@ -2519,6 +2549,11 @@ module sgu_top_tb;
   task automatic run_ring_reset();
     cycle_limit = 40000;
     start_unit(1);
+    ring_reset_rounds();
+    read_counters_settled();
+  endtask
+
+  task automatic ring_reset_rounds();
     traffic_kind = MIXED;
     traffic_beats_max = 3;
     randomize_ready(60, 100);
@@ -2553,7 +2588,61 @@ module sgu_top_tb;
     end
     traffic_on = 0;
     randomize_ready(100, 100);
+  endtask
+
+  // BUSY from the first message that the ring takes after a ring reset, one read a ring cycle
+  localparam int SNAPSHOT_READS = 20;
+  localparam int SNAPSHOT_ATTEMPTS = 48;
+
+  task automatic queue_busy_reads();
+    ring_queue.delete();
+    repeat (SNAPSHOT_READS)
+      ring_send(0, 0, 2, $urandom);
+  endtask
+
+  // The run starts from all ones (+verilator+rand+reset+1). The BUSY snapshot's acknowledge, request
+  // synchronizer and holding register then start at 1, and no reset clears them.
+  task automatic run_snapshot_ring_reset();
+    logic [7:0] mask;
+    cycle_limit = 90000;
+
+    // Power-up, with the core reset over long before the ring reset ends
+    core_reset_left = 16;
+    ring_reset_left = 8;
+    checks_armed = 1;
+    queue_busy_reads();
+    while (!checks_on || !ring_checks_on)
+      @(posedge clk);
+    while (core_reset_left > 0 || !rst_previous || ring_reset_left > 0 || !ring_rst_previous ||
+           ring_cycle < ring_take_from)
+      @(posedge clk);
+    previous_known = 0;
+    wait_ring_drained();
+    fill_tile(8'hff, 1024);
+    ring_reset_rounds();
+
+    // Resets shortly after the core side takes a copy
+    // The reset reaches the snapshot through registers, so the last copies before it can be taken
+    // in its first ring cycles. Lists of three or four dense beats keep BUSY up over those copies
+    // and are returned long before the reset ends. The offset moves the reset through every phase
+    // of the handshake.
+    for (int attempt = 0; attempt < SNAPSHOT_ATTEMPTS; attempt++) begin
+      mask = 8'(random_range(1, 255));
+      wait_ring_cycles(1);
+      wait_cycles(3 * (attempt % 24));
+      for (int k = 0; k < LINKS; k++)
+        if (mask[k])
+          queue_list(k, DENSE, random_range(3, 4));
+      ring_reset_begin(8);
+      queue_busy_reads();
+      ring_reset_wait();
+      wait_ring_drained();
+      ring_read_counters();
+      wait_ring_drained();
+    end
     read_counters_settled();
+    $display("snapshot: %0d BUSY reads and %0d slice register reads within 16 ring cycles after a ring reset, %0d and %0d of them 0",
+             busy_reads_after_ring_reset, reads_after_ring_reset, busy_zeros_after_ring_reset, zeros_after_ring_reset);
   endtask
 
   task automatic run_both_resets();
