@@ -748,6 +748,16 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after 7 passes
      - 46,347 cells, 5,897 um2 (48.0%)
      - slice-route-17.rst
+   * - bench-13
+     - both benches
+     - snapshot reads within 16 ring cycles after a ring reset held to 0 or a value after its end; new run snapshot_ring_reset from all ones, in place of the ring_reset entry; bench, and the slice's mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs at each level on HEAD; the new run fails c997c2f's snapshot at both levels; slice mutants 29/30, 18/20
+     - bench-13.rst
 
 Commits behind the figures
 --------------------------
