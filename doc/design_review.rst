@@ -74,7 +74,7 @@ replay rules and the register ring are also model-checked in Murphi (``make mode
      - high
      - No gate ahead of the H-tree. The enable crosses into ``clk`` through a two-flop synchronizer
        and only drops ``idx_tready`` and ``fill_tready``.
-     - ``ring_reset`` at both levels (every activation checked), ``ring``, sign-off ``crossings``
+     - ``snapshot_ring_reset`` at both levels, which runs the ``ring_reset`` rounds (every activation checked), ``ring``, sign-off ``crossings``
    * - R8
      - Credits that arrive after a slice's root gate has closed (``act_ready`` low across a list
        end) reach a counter behind the gate and are lost. After a few such list ends the slice
@@ -187,7 +187,7 @@ replay rules and the register ring are also model-checked in Murphi (``make mode
        leaves out of order.
      - medium
      - The controller's ring reset is released in the same cycle as the slices' nodes.
-     - Murphi model ``ring``, ``ring_reset`` at both levels
+     - Murphi model ``ring``, ``snapshot_ring_reset`` at both levels (with the ``ring_reset`` rounds)
    * - C1
      - Clock structure with one gate level (plan, Clocking). As first written, the table of gates gave
        the group enables as the root enable and the group's condition only. During a reset the
@@ -244,7 +244,7 @@ replay rules and the register ring are also model-checked in Murphi (``make mode
      - none
      - No fault in the design: the controller's ring ports close straight from the pin, as the
        specification says. The plan's sentence was out of date and now says so.
-     - ``ring_reset`` at both levels
+     - ``snapshot_ring_reset`` at both levels (with the ``ring_reset`` rounds)
    * - D3
      - The core side of the slice's counter snapshot would have no clock while the slice sleeps, so a
        snapshot read after a ring reset would never be answered.
@@ -257,7 +257,7 @@ replay rules and the register ring are also model-checked in Murphi (``make mode
        slice bench had nothing to check a reset in mid-transfer against.
      - low
      - *Harris-SGU interface* (Slice, Resets) now gives the cycles at the slice's pins.
-     - ``core_reset`` and ``ring_reset`` of the slice bench
+     - ``core_reset`` and ``snapshot_ring_reset`` (with the ``ring_reset`` rounds) of the slice bench
    * - E1
      - Decoder in four stages (plan, Data flow). A word of 16 positions with ``last`` closes two link
        words, and the second leaves at ``t+13``. A word of exactly eight positions waits for the
