@@ -758,6 +758,26 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 12 of 12 runs at each level on HEAD; the new run fails c997c2f's snapshot at both levels; slice mutants 29/30, 18/20
      - bench-13.rst
+   * - slice-route-18
+     - sgu_slice
+     - snapshot change and fill budgets 385/565 ps; routed, ECO accepted by sign-off; whole sign-off run (SIGNOFF OPEN, setup alone open)
+     - +0.1 after the ECO (flow), -4.1 in sign-off
+     - -4.1
+     - +7.5 after the ECO, met in sign-off
+     - 0
+     - 0 after 7 passes, 0 after the ECO
+     - 46,331 cells, 5,884 um2 (47.9%)
+     - slice-route-18.rst
+   * - top-route-19
+     - sgu_top
+     - on slice-route-18's global-route views, 8 threads; tree and global route (the first tree stage stopped on GRT-0228)
+     - -3.5 after the tree, -0.67 at global route
+     - -0.67
+     - +8.3 at FF after the tree, +3.95 at global route
+     - 0
+     - detailed route running
+     - not read
+     - top-route-19.rst
 
 Commits behind the figures
 --------------------------
@@ -794,4 +814,4 @@ routed top-route-5 and slice-route-8 (flat-timing-1), top-route-14 and slice-rou
 (flat-timing-2), and top-route-15 and slice-route-11 (flat-timing-3, on ``5ba66a9``).
 
 Later records name their own commit. runs/slice-route-12 was made on ``6621022``, runs/eco-6 on
-``4fd5c69``, and slice-route-13 to 17 and top-route-18 on the commits their records name.
+``4fd5c69``, and slice-route-13 to 18, top-route-18 and top-route-19 on the commits their records name.
