@@ -16,14 +16,13 @@ slices with their activation banks and index buffer, the west logic and output c
 spine, and the `clk` H-tree (red) and `ring_clk` trunk (blue).*
 
 **Not signed off.** Neither level has a SIGNOFF PASS yet, and release 1.0 has not been made. The
-slice outline was derived again at 48% from the smaller RTL (138.564 x 135.54 um, die 611.82 x
-305.91 um). The slice on it (runs/slice-route-17) routes clean with no global overflow, holds 48.0%,
-and its whole sign-off run is SIGNOFF OPEN with 24 checks passing: setup 5.6 ps short on 3
-endpoints, 136 slew pins and a static drop of 0.780% against the slice's 0.75% stay open, with no
-ECO run on it. The top on the new die routes clean (runs/top-route-18), but on the views of an
-earlier slice, so it measures the die and is not the top of record, which is still runs/top-route-15
-on the first outline. The open items stand in `signoff/pending` and below. Figures are from the
-commit that last changed this file and the runs named.
+slice of record (runs/slice-route-18, 138.564 x 135.54 um) routes clean and holds 47.9%. After its
+ECO, its whole sign-off run leaves one item open, setup 4.1 ps short on one fill input. The top on
+it (runs/top-route-19) has no global overflow and is 0.67 ps short in setup at global route. Its
+detailed route had not finished when these figures were written, so the top's routed figures are
+still those of runs/top-route-18 (new die, an earlier slice's views) and runs/top-route-15 (first
+outline). The open items stand in `signoff/pending` and below. Figures are from the commit that
+last changed this file and the runs named.
 
 ## Targets and measured results
 
@@ -39,23 +38,23 @@ runs/runs.rst lists the older ones.
 | insertion delay | at most 595 ps | about 583 ps to the latest register: slice pins 289.3 to 298.6 ps on the routed top of the new die, slice registers 238.7 to 284.5 ps behind the pin (estimate from two runs, SS, extracted); 803.5 ps measured on the first outline | runs/top-route-18, runs/slice-route-17, `make check-clock` on runs/top-route-15 |
 | skew across the hierarchy | at most 100 ps | about 113 ps on the new die (the top's registers about 60 ps before the slices' mean; its route offsets are now set from that run); 178.2 ps on the first outline | runs/top-route-18 with runs/slice-route-17, runs/top-route-15 |
 | `clk` and `ring_clk` slice pins | within 20 ps | 9.3 and 8.2 ps routed at SS on the new die | runs/top-route-18 |
-| slice setup and hold | met at SS and FF | setup -5.6 ps at SS on 3 endpoints, hold met, in sign-off, no ECO; the ECO reached +1.8 and +4.8 ps on the first outline | runs/slice-route-17, runs/eco-6 |
-| slice slew and capacitance | no miss | 136 slew pins at SS (worst 0.361 ns), capacitance met; none after the ECO on the first outline | runs/slice-route-17, runs/eco-6 |
-| top setup and hold | met at SS and FF | setup -140.3 ps, output -97.3 ps, hold -18.5 ps at FF in sign-off, no ECO (first outline); -28.9 ps at global route on the new die | runs/top-route-15 (runs/top-route-15-signoff.txt), runs/top-route-18 |
-| slice routing | no violation | 0 after 7 passes, no global overflow | runs/slice-route-17 |
-| top routing | no violation, no overflow | new die: 1 gcell of global overflow, 0 violations after 7 detailed passes (on slice-route-14's views, no sign-off run); first outline: 102 M6 spacing misses at the trunks and one on M4 in sign-off | runs/top-route-18, runs/top-route-15 |
-| slice utilization | 48% | 48.0% routed (5,897 um2 of cells over 12,295 um2 outside the macros); 44.7% placed, each region within the floorplan check's range | `make check-utilization` on runs/slice-route-17, `make slice-check-floorplan` |
+| slice setup and hold | met at SS and FF | setup -4.1 ps at SS on 1 endpoint (`fill_in_data[126]` into its hop register), hold met at every corner, in sign-off after the ECO | runs/slice-route-18 (runs/slice-route-18-signoff.txt) |
+| slice slew and capacitance | no miss | none after the ECO (104 slew pins before it) | runs/slice-route-18 |
+| top setup and hold | met at SS and FF | new die: setup -0.67 ps on 1 endpoint and hold +3.95 ps at FF at global route (top-route-19, detailed route not finished); routed and signed off only on the first outline: setup -140.3 ps, output -97.3 ps, hold -18.5 ps at FF, no ECO | runs/top-route-19, runs/top-route-15 (runs/top-route-15-signoff.txt) |
+| slice routing | no violation | 0 after 7 passes, 0 after the ECO, no global overflow; sign-off routing, DRC and LVS pass | runs/slice-route-18 |
+| top routing | no violation, no overflow | new die: no global overflow on the slice of record (top-route-19), and 0 violations after 7 detailed passes on slice-route-14's views (top-route-18, no sign-off run); first outline: 102 M6 spacing misses at the trunks and one on M4 in sign-off | runs/top-route-19, runs/top-route-18, runs/top-route-15 |
+| slice utilization | 48% | 47.9% routed (5,884 um2 of cells over 12,295 um2 outside the macros); regions 48.8/45.2/55.0% | `make check-utilization` on runs/slice-route-18, `make slice-check-floorplan` |
 | channels | at most 12 um | 11.838 to 11.886 um | `make check-channels` on runs/top-route-15 |
-| hold buffers | under 10% of cell area per level | slice 3.84%, top 9.11% (first outline) | runs/slice-route-17, runs/top-route-15 |
-| SLVT share | at most 32% of cells | slice 1.3%, top 25.9% (first outline) | runs/slice-route-17, runs/top-route-15 |
+| hold buffers | under 10% of cell area per level | slice 4.38% with every hold cell counted (the 384 chain-input cells and the ECO's delay cell among them); top 9.11% on the first outline, counted before the check took in the ECO's delay cells | `make pd-hold-buffers-slice` on runs/slice-route-18, runs/top-route-15 |
+| SLVT share | at most 32% of cells | slice 1.3%, top 25.9% (first outline) | runs/slice-route-18, runs/top-route-15 |
 | idle power | at most 15% of full load | 5.6% at TT (idle 12.6 mW, workload 225.6 mW) on the previous slice | `make check-idle-power` on runs/top-route-15 with runs/slice-route-11 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice VDD 0.780%, over its share; top 0.79% VDD and 0.52% VSS on the first outline (estimates: typical-only SRAM power) | sign-off runs on slice-route-17 and top-route-15 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice VDD 0.53% and VSS 0.62%; top 0.79% VDD and 0.52% VSS on the first outline (estimates: typical-only SRAM power) | sign-off runs on slice-route-18 and top-route-15 |
 | flat timing and neighbour hold | met at SS and FF, every hop held | every fill and ring hop held at both corners; setup -173.7 ps at SS, hold -29.0 ps at FF (`ring_out_valid`) on the previous slice | runs/flat-timing-3 |
 | scan chains | at most 800 flops, one clock | shift simulation passes every chain (8 of 8 slice, 76 of 76 top) | `make scan-sim-slice`, `scan-sim-top` on top-route-14 and slice-route-11 |
 | reset | no control output unknown | passes at 16 and 8 cycles at both levels | `make reset-sim` on `4936487` |
-| coverage, mutants | 90%; 85% of 30 and 70% of 20 | slice 492/492 lines, 206/206 branches, mutants 29/30 and 18/20 (runs/bench-11, again in slice-route-17's sign-off run); top 619/619 and 271/271 (runs/bench-9), mutants 28/30 and 20/20 with survivor 107 caught (runs/bench-12) | runs/bench-11, runs/bench-12, runs/slice-route-17-signoff.txt |
+| coverage, mutants | 90%; 85% of 30 and 70% of 20 | slice 29/30 and 18/20 mutants, coverage passing, in slice-route-18's sign-off run; top 28/30 and 20/20 (survivors 21 and 29) with the new bench list (`--only design,bench,mutants` on `0ac403f`), coverage 619/619 and 271/271 (runs/bench-9) | runs/slice-route-18-signoff.txt, runs/bench-13, runs/bench-9 |
 | outline | slice at most 22,583 um2, die at most 220,940 um2 | 138.564 x 135.54 um (18,781 um2) and 611.82 x 305.91 um (187,160 um2), derived again at 48% | doc/plan.rst (Slice outline) |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 24 pass (setup, slew and IR drop open, no ECO); top: SIGNOFF OPEN, 22 pass (first outline) | runs/slice-route-17-signoff.txt, runs/top-route-15-signoff.txt |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN (setup alone open, see slice setup above); top: SIGNOFF OPEN, 22 pass (first outline), not run on the new die | runs/slice-route-18-signoff.txt, runs/top-route-15-signoff.txt |
 
 ## What is closed and what is open
 
@@ -66,10 +65,18 @@ Closed:
   reference model and Murphi models.
 - Full-size RTL of both levels, with every change after the freeze recorded in doc/plan.rst.
 - The slice outline at 48% of the current RTL: the placed slice passes the floorplan check in CI,
-  and the routed one holds 48.0% (runs/slice-route-17). The chain inputs' hold cells go in before
+  and the routed one holds 47.9% (runs/slice-route-18). The chain inputs' hold cells go in before
   placement and move onto their loads after it, which cleared the corner above the index buffer.
-- The slice's clock with one gate level, SLVT tree buffers and far-sink buffers beside their driver:
-  its registers span 238.7 to 284.5 ps routed, and sign-off's port skew passes (runs/slice-route-17).
+- The slice's clock with one gate level, SLVT tree buffers and far-sink buffers beside their driver,
+  and sign-off's port skew passes (runs/slice-route-18).
+- Slice hold, slew, capacitance, routing, DRC, LVS and static drop in sign-off after the ECO, whose
+  delay-cell step and acceptance ran in the flow (runs/slice-route-18).
+- The fill chain's slice budgets (385 ps in, 565 ps out), whose two shares and the hop's channel,
+  skew and OCV add up to 856 of the 862 ps (doc/plan.rst, Port budgets across the boundary).
+- The counter snapshot after a ring reset: no read returns a copy from before the reset or a
+  holding register that was never loaded, at either level (runs/bench-13).
+- The hold-buffer share counts every cell that a hold step inserts (`make check-hold-buffers-bad`
+  holds it to a case with one cell of each kind).
 - The top's clock gates and tree buffers in SLVT, which brought both ends of its tree to their aim,
   and the global route's reserves, which took its overflow from 56 gcells to 1 (runs/top-route-18).
 - The ECO with parasitics on its new nets and acceptance by sign-off's slack and electrical checks:
@@ -77,27 +84,28 @@ Closed:
 - The top bench's busy-link check, which catches the last control mutant (runs/bench-12).
 - Hand-off views, the views check and the assembled GDS check (`make views`, runs/views-1), and
   the picture of the assembled unit (`make unit-image`).
-- The CI steps pass in a fresh clone of `5f03c74` (about 47 minutes, over the 20 minutes aimed at,
-  mostly the top's mutants and the slice's placement).
+- The CI steps pass (about 29 minutes on `c997c2f`, over the 20 minutes aimed at, mostly the
+  top's bench and the slice's placement).
 
 Open:
 
-- Slice setup (-5.6 ps on 3 fill inputs) and slew (136 pins, worst 0.361 ns) on runs/slice-route-17,
-  of the size that the ECO cleared on runs/eco-6. The ECO has not run on the new slice; its
-  delay-cell step stopped on slice-route-15's copy and has been mended but not run again.
-- Slice static IR drop, 0.780% on VDD against 0.75%: the grid was kept from the first outline.
-- Skew across the hierarchy: on the new die the top's registers came about 60 ps before the slices'
-  mean, about 113 ps of skew (runs/top-route-18 with runs/slice-route-17); the top's route offsets
-  are set from it for the next top. Insertion comes to about 583 ps from the same two runs.
-- The top of record on the new slice. top-route-18 routed clean on the new die, but on views of a
-  slice whose chain pins have since moved. Top timing, routing, clocks and trunk layers stand as
-  measured on runs/top-route-15 (setup, output and hold misses, 869 slew pins, 102 M6 spacing misses
-  at the trunks, one M4 spacing miss, port skew 60.3 ps), and `make check-htree-layers` fails on
-  both (the ring trunk's rows on M4, the clock rows' legs on M3 to M5).
+- Slice setup, -4.1 ps at SS on `fill_in_data[126]` into its hop register (runs/slice-route-18).
+  The hop registers are clocked about 58 ps before the mean arrival that the input budget counts
+  from, so a split of the same 950 ps with more of it on the output is the next step.
+- The top of record on the slice of record. top-route-19 is in detailed route. Top timing, routing,
+  clocks and sign-off stand as measured on runs/top-route-15 (first outline: setup, output and hold
+  misses, 869 slew pins, 102 M6 spacing misses at the trunks, one M4 spacing miss, port skew
+  60.3 ps).
+- Insertion and skew across the hierarchy: about 583 ps and 113 ps from runs/top-route-18 with
+  runs/slice-route-17 (estimates). top-route-19's tree aims at the offsets measured there.
+- Trunk layers: `make check-htree-layers` fails 20 of 26 items on top-route-19's global-route
+  database. The `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to
+  50 um on M3 to M5, because those nets drive slice pins and take the signal range. Giving the
+  trunks' own route the range M6-M7 for signals too stopped on GRT-0228 (runs/top-route-19).
 - The scan playback on gates (`make scan-multicycle-gate`) has run only on the first outline's
   netlists (runs/scan-multicycle-1).
 - Flat timing, idle power, the top's hold-buffer and SLVT shares, and neighbour hold, on the new
-  levels.
+  levels. The top's 9.11% was counted before the check took in the ECO's delay cells.
 
 ## Build and check
 
