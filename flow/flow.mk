@@ -54,7 +54,7 @@ SLICE_CTS_KEY := $(call slice_hash,echo $(SLICE_PLACE_KEY); \
 SLICE_GRT_KEY := $(call slice_hash,echo $(SLICE_CTS_KEY); \
   $(call slice_config_part,Routing,Finishing); cat $(SLICE_GRT_INPUTS))
 SLICE_ROUTE_KEY := $(call slice_hash,echo $(SLICE_GRT_KEY))
-SLICE_ECO_KEY := $(call slice_hash,echo $(SLICE_ROUTE_KEY) $(SLICE_ECO_REPAIR) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_CORES); \
+SLICE_ECO_KEY := $(call slice_hash,echo $(SLICE_ROUTE_KEY) $(SLICE_ECO_REPAIR) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_CORES); \
   cat flow/scripts/eco.tcl flow/scripts/grt_incremental.tcl)
 SLICE_ACCEPT_KEY := $(call slice_hash,echo $(SLICE_ECO_KEY); cat flow/scripts/eco_accept.py $(SLICE_SIGNOFF_INPUTS))
 SLICE_FINAL_KEY := $(call slice_hash,echo $(SLICE_ACCEPT_KEY); \
@@ -110,8 +110,11 @@ SLICE_ECO_REPAIR := design setup hold
 # on 519 endpoints and routed 3,940 nets again, for a miss of 4.3 ps that sign-off read as 3.0 ps
 # (runs/eco-6).
 SLICE_ECO_HOLD_MARGIN := 5
+# Setup is repaired up to 10 ps. The ECO's own timing read +0.1 ps on slice-route-18 where sign-off read
+# -4.1 ps on a fill input (runs/slice-route-18), and the extractions differ by about that much.
+SLICE_ECO_SETUP_MARGIN := 10
 SLICE_ECO_ORFS = $(SLICE_ORFS) NUM_CORES=$(SLICE_ECO_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
-  ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN)
+  ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN)
 SLICE_ECO_STEP = $(SLICE_ECO_ORFS) run $(call eco_first,$(SLICE_ECO_REPAIR)) && \
   $(call eco_repair,$(SLICE_ECO_ORFS),$(SLICE_RESULTS),$(SLICE_ECO_REPAIR))
 

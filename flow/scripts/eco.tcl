@@ -108,6 +108,7 @@ proc over_capacitance {instances} {
 # 192 pins over the 320 ps slew limit at SS on a slice whose placement had none (runs/slice-route-8).
 set repair_kinds [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {setup hold}}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 
 if {![env_var_exists_and_non_empty ECO_SPEF] && ![env_var_exists_and_non_empty ECO_RESUME]} {
   # First session: the unchanged database, then extraction and the report that decides on a repair
@@ -115,7 +116,7 @@ if {![env_var_exists_and_non_empty ECO_SPEF] && ![env_var_exists_and_non_empty E
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
   eco_extract
   lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_before.rpt] setup hold
-  set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
+  set repair_setup [expr {$setup < $setup_margin && "setup" in $repair_kinds}]
   set repair_hold [expr {$hold < $hold_margin && "hold" in $repair_kinds}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "eco: $electrical slew and capacitance violations"
@@ -373,7 +374,7 @@ if {![env_var_exists_and_non_empty ECO_RESUME]} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
   lassign [eco_report $::env(REPORTS_DIR)/5_4_eco_repair_start.rpt] setup hold
-  set repair_setup [expr {$setup < 0 && "setup" in $repair_kinds}]
+  set repair_setup [expr {$setup < $setup_margin && "setup" in $repair_kinds}]
   set repair_hold [expr {$hold < $hold_margin && "hold" in $repair_kinds}]
   set repair_electrical [expr {"design" in $repair_kinds}]
 
@@ -389,7 +390,7 @@ if {![env_var_exists_and_non_empty ECO_RESUME]} {
     repair_design -verbose
   }
   if {$repair_setup} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
   }
   # Hold is repaired up to a margin, not to zero: the slice's fill hops read +3.8 ps here and -8.3 ps in
   # sign-off (runs/slice-route-11). The HB delay cells are free for this repair only.
