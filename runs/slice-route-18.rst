@@ -60,7 +60,7 @@ Sign-off's whole run
 runs/slice-route-18-signoff.txt) prints SIGNOFF OPEN with 27 checks passing, and only slack and
 the record open. Hold, slew, capacitance, port skew, LVS, DRC, routing, grid, equivalence,
 crossings, the bench, coverage, mutants (29/30 and 18/20) and the gate-level runs pass. A first
-whole run on ``1c97f8d`` read SIGNOFF FAIL only because the IR-drop row was still listed as open
+whole run on ``d76e8fb`` read SIGNOFF FAIL only because the IR-drop row was still listed as open
 while the check passed. The static drop now passes on both rails. It read 0.780% on VDD on slice-route-17 with the same grid. The cause of the
 difference (the drop's worst point was an SRAM clock buffer beside bank 6) was not traced.
 
