@@ -770,12 +770,12 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - slice-route-18.rst
    * - top-route-19
      - sgu_top
-     - on slice-route-18's global-route views, 8 threads; tree and global route (the first tree stage stopped on GRT-0228)
-     - -3.5 after the tree, -0.67 at global route
-     - -0.67
-     - +8.3 at FF after the tree, +3.95 at global route
+     - on slice-route-18's global-route views, 8 threads; routed, ECO repair running (the first tree stage stopped on GRT-0228)
+     - -0.67 at global route, -75.4 extracted, -26.4 after the ECO's repair (before its route)
+     - -48,231 extracted
+     - +3.95 at global route, -1.0 extracted, +10.0 after the repair
      - 0
-     - detailed route running
+     - 0 after 6 passes
      - not read
      - top-route-19.rst
 

@@ -42,5 +42,14 @@ nets have no wires before detailed routing.
 Detailed route
 --------------
 
-The detailed route started with no overflow and timing 0.67 ps short, and read 22,977
-violations after its first pass.
+The detailed route started with no overflow and timing 0.67 ps short, and came clean in six passes
+(about 2 h 40 min at 8 threads, beside the slice's runs)::
+
+    22977  5970  5706  283  22  0
+
+The ECO's first session extracted it and read setup -75.4 ps (TNS -48.2 ns), hold -1.0 ps and 517
+slew and capacitance violations. The worst paths run from ``act_ready[0]`` (320 ps budget) through
+a 119 ps wire into the output words of the collector's link 0 FIFO. Its repair session reached
+setup -26.4 ps, hold +10.0 ps and no slew or capacitance miss by its own timing, on 488 cells and
+4,402 nets, whose route was still running when this record was written. The top has not had a
+sign-off run, and insertion, skew, flat timing and its shares are not measured on it yet.

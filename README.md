@@ -18,10 +18,9 @@ spine, and the `clk` H-tree (red) and `ring_clk` trunk (blue).*
 **Not signed off.** Neither level has a SIGNOFF PASS yet, and release 1.0 has not been made. The
 slice of record (runs/slice-route-18, 138.564 x 135.54 um) routes clean and holds 47.9%. After its
 ECO, its whole sign-off run leaves one item open, setup 4.1 ps short on one fill input. The top on
-it (runs/top-route-19) has no global overflow and is 0.67 ps short in setup at global route. Its
-detailed route had not finished when these figures were written, so the top's routed figures are
-still those of runs/top-route-18 (new die, an earlier slice's views) and runs/top-route-15 (first
-outline). The open items stand in `signoff/pending` and below. Figures are from the commit that
+it (runs/top-route-19) routes clean with no global overflow, but its ECO had not finished and it
+has had no sign-off run when these figures were written, so the top's signed-off figures are still
+those of runs/top-route-15 (first outline). The open items stand in `signoff/pending` and below. Figures are from the commit that
 last changed this file and the runs named.
 
 ## Targets and measured results
@@ -40,9 +39,9 @@ runs/runs.rst lists the older ones.
 | `clk` and `ring_clk` slice pins | within 20 ps | 9.3 and 8.2 ps routed at SS on the new die | runs/top-route-18 |
 | slice setup and hold | met at SS and FF | setup -4.1 ps at SS on 1 endpoint (`fill_in_data[126]` into its hop register), hold met at every corner, in sign-off after the ECO | runs/slice-route-18 (runs/slice-route-18-signoff.txt) |
 | slice slew and capacitance | no miss | none after the ECO (104 slew pins before it) | runs/slice-route-18 |
-| top setup and hold | met at SS and FF | new die: setup -0.67 ps on 1 endpoint and hold +3.95 ps at FF at global route (top-route-19, detailed route not finished); routed and signed off only on the first outline: setup -140.3 ps, output -97.3 ps, hold -18.5 ps at FF, no ECO | runs/top-route-19, runs/top-route-15 (runs/top-route-15-signoff.txt) |
+| top setup and hold | met at SS and FF | new die: setup -75.4 ps and hold -1.0 ps extracted after the route, -26.4 and +10.0 ps after the ECO's repair before its route (top-route-19, no sign-off run); routed and signed off only on the first outline: setup -140.3 ps, output -97.3 ps, hold -18.5 ps at FF, no ECO | runs/top-route-19, runs/top-route-15 (runs/top-route-15-signoff.txt) |
 | slice routing | no violation | 0 after 7 passes, 0 after the ECO, no global overflow; sign-off routing, DRC and LVS pass | runs/slice-route-18 |
-| top routing | no violation, no overflow | new die: no global overflow on the slice of record (top-route-19), and 0 violations after 7 detailed passes on slice-route-14's views (top-route-18, no sign-off run); first outline: 102 M6 spacing misses at the trunks and one on M4 in sign-off | runs/top-route-19, runs/top-route-18, runs/top-route-15 |
+| top routing | no violation, no overflow | new die: no global overflow and 0 violations after 6 detailed passes on the slice of record (top-route-19, no sign-off run); first outline: 102 M6 spacing misses at the trunks and one on M4 in sign-off | runs/top-route-19, runs/top-route-18, runs/top-route-15 |
 | slice utilization | 48% | 47.9% routed (5,884 um2 of cells over 12,295 um2 outside the macros); regions 48.8/45.2/55.0% | `make check-utilization` on runs/slice-route-18, `make slice-check-floorplan` |
 | channels | at most 12 um | 11.838 to 11.886 um | `make check-channels` on runs/top-route-15 |
 | hold buffers | under 10% of cell area per level | slice 4.38% with every hold cell counted (the 384 chain-input cells and the ECO's delay cell among them); top 9.11% on the first outline, counted before the check took in the ECO's delay cells | `make pd-hold-buffers-slice` on runs/slice-route-18, runs/top-route-15 |
@@ -54,7 +53,7 @@ runs/runs.rst lists the older ones.
 | reset | no control output unknown | passes at 16 and 8 cycles at both levels | `make reset-sim` on `4936487` |
 | coverage, mutants | 90%; 85% of 30 and 70% of 20 | slice 29/30 and 18/20 mutants, coverage passing, in slice-route-18's sign-off run; top 28/30 and 20/20 (survivors 21 and 29) with the new bench list (`--only design,bench,mutants` on `0ac403f`), coverage 619/619 and 271/271 (runs/bench-9) | runs/slice-route-18-signoff.txt, runs/bench-13, runs/bench-9 |
 | outline | slice at most 22,583 um2, die at most 220,940 um2 | 138.564 x 135.54 um (18,781 um2) and 611.82 x 305.91 um (187,160 um2), derived again at 48% | doc/plan.rst (Slice outline) |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN (setup alone open, see slice setup above); top: SIGNOFF OPEN, 22 pass (first outline), not run on the new die | runs/slice-route-18-signoff.txt, runs/top-route-15-signoff.txt |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 27 pass, setup and the record open; top: SIGNOFF OPEN, 22 pass (first outline), not run on the new die | runs/slice-route-18-signoff.txt, runs/top-route-15-signoff.txt |
 
 ## What is closed and what is open
 
@@ -92,8 +91,8 @@ Open:
 - Slice setup, -4.1 ps at SS on `fill_in_data[126]` into its hop register (runs/slice-route-18).
   The hop registers are clocked about 58 ps before the mean arrival that the input budget counts
   from, so a split of the same 950 ps with more of it on the output is the next step.
-- The top of record on the slice of record. top-route-19 is in detailed route. Top timing, routing,
-  clocks and sign-off stand as measured on runs/top-route-15 (first outline: setup, output and hold
+- The top of record on the slice of record. top-route-19 routes clean and its ECO is not finished.
+  Top timing, clocks and sign-off stand as measured on runs/top-route-15 (first outline: setup, output and hold
   misses, 869 slew pins, 102 M6 spacing misses at the trunks, one M4 spacing miss, port skew
   60.3 ps).
 - Insertion and skew across the hierarchy: about 583 ps and 113 ps from runs/top-route-18 with
