@@ -52,4 +52,32 @@ slew and capacitance violations. The worst paths run from ``act_ready[0]`` (320 
 a 119 ps wire into the output words of the collector's link 0 FIFO. Its repair session reached
 setup -26.4 ps, hold +10.0 ps and no slew or capacitance miss by its own timing, on 488 cells and
 4,402 nets, whose route was still running when this record was written. The top has not had a
-sign-off run, and insertion, skew, flat timing and its shares are not measured on it yet.
+sign-off run, and flat timing and its shares are not measured on it yet.
+
+Clocks across the hierarchy
+---------------------------
+
+``make check-clock`` read the routed top before its ECO (``5_route.odb`` with the ECO's first
+extraction) with the routed slice of runs/slice-route-18 on its sign-off extraction, at SS
+(runs/top-route-19-clock.txt). Both targets are met for the first time::
+
+    PASS clk/slice_pins            7.0 ps   at most 20 ps    spread of the eight pins, 281.3 to 288.4 ps
+    PASS ring_clk/slice_pins       5.9 ps   at most 20 ps    spread of the eight pins, 282.2 to 288.1 ps
+    INFO clk/top_registers       539.8 ps                    mean of 7207, 519.5 to 591.8 ps
+    PASS clk/insertion           591.8 ps   at most 595 ps   44631 registers, latest sgu_top u_reset_control/u_core_sync/first_stage
+    PASS clk/skew                 86.4 ps   at most 100 ps   505.5 to 591.8 ps
+
+=================================  ==========================  ==========================
+                                   top-route-18 (estimate)     top-route-19
+=================================  ==========================  ==========================
+``clk`` slice pins                 289.3 to 298.6 ps           281.3 to 288.4 ps
+slice registers behind the pin     238.7 to 284.5 ps           224.1 to 297.0 ps
+top's registers, mean              494.2 ps                    539.8 ps
+insertion to the latest register   about 583 ps                591.8 ps (a top register)
+skew across the hierarchy          about 113 ps                86.4 ps
+=================================  ==========================  ==========================
+
+The top's mean came within about 5 ps of the slices' (about 535 ps), so the 35 ps route offsets
+held. The latest register is the top's own reset synchronizer, 4 ps inside the limit. The ECO
+repairs data paths and leaves the tree as it is, but these figures are read again on the final
+database.

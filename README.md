@@ -34,9 +34,9 @@ runs/runs.rst lists the older ones.
 | unit throughput | 64 activations a cycle | 64.00; random 25% bitmaps 62.74 | top bench `workload`, `random_bitmaps` (runs/decoder-timing) |
 | slice latency | at most 12 cycles | 12 on an idle slice, counted per link word from the index word that closes it; each further link word of that index word one cycle later | slice bench `workload` and timed `latency` case (runs/bench-10, runs/bench-11) |
 | unit latency | at most 17 cycles | 17, counted the same way | top bench `workload` and `latency` case (runs/bench-10; 16 of 16 bench items on `1d1dba2`) |
-| insertion delay | at most 595 ps | about 583 ps to the latest register: slice pins 289.3 to 298.6 ps on the routed top of the new die, slice registers 238.7 to 284.5 ps behind the pin (estimate from two runs, SS, extracted); 803.5 ps measured on the first outline | runs/top-route-18, runs/slice-route-17, `make check-clock` on runs/top-route-15 |
-| skew across the hierarchy | at most 100 ps | about 113 ps on the new die (the top's registers about 60 ps before the slices' mean; its route offsets are now set from that run); 178.2 ps on the first outline | runs/top-route-18 with runs/slice-route-17, runs/top-route-15 |
-| `clk` and `ring_clk` slice pins | within 20 ps | 9.3 and 8.2 ps routed at SS on the new die | runs/top-route-18 |
+| insertion delay | at most 595 ps | 591.8 ps to the latest register (the top's reset synchronizer), SS, routed top before its ECO with the routed slice | `make check-clock` on runs/top-route-19 with runs/slice-route-18 (runs/top-route-19-clock.txt) |
+| skew across the hierarchy | at most 100 ps | 86.4 ps over 44,631 registers (505.5 to 591.8 ps); the top's mean 539.8 ps, about 5 ps after the slices' | `make check-clock` on runs/top-route-19 with runs/slice-route-18 |
+| `clk` and `ring_clk` slice pins | within 20 ps | 7.0 and 5.9 ps routed at SS | runs/top-route-19 |
 | slice setup and hold | met at SS and FF | setup -4.1 ps at SS on 1 endpoint (`fill_in_data[126]` into its hop register), hold met at every corner, in sign-off after the ECO | runs/slice-route-18 (runs/slice-route-18-signoff.txt) |
 | slice slew and capacitance | no miss | none after the ECO (104 slew pins before it) | runs/slice-route-18 |
 | top setup and hold | met at SS and FF | new die: setup -75.4 ps and hold -1.0 ps extracted after the route, -26.4 and +10.0 ps after the ECO's repair before its route (top-route-19, no sign-off run); routed and signed off only on the first outline: setup -140.3 ps, output -97.3 ps, hold -18.5 ps at FF, no ECO | runs/top-route-19, runs/top-route-15 (runs/top-route-15-signoff.txt) |
@@ -95,8 +95,8 @@ Open:
   Top timing, clocks and sign-off stand as measured on runs/top-route-15 (first outline: setup, output and hold
   misses, 869 slew pins, 102 M6 spacing misses at the trunks, one M4 spacing miss, port skew
   60.3 ps).
-- Insertion and skew across the hierarchy: about 583 ps and 113 ps from runs/top-route-18 with
-  runs/slice-route-17 (estimates). top-route-19's tree aims at the offsets measured there.
+- Insertion (591.8 ps) and skew (86.4 ps) across the hierarchy are met on top-route-19 before its
+  ECO, and are read again on the final top.
 - Trunk layers: `make check-htree-layers` fails 20 of 26 items on top-route-19's global-route
   database. The `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to
   50 um on M3 to M5, because those nets drive slice pins and take the signal range. Giving the
