@@ -778,6 +778,16 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after 6 passes
      - not read
      - top-route-19.rst
+   * - flat-timing-4
+     - both levels, flat
+     - top-route-19 before its ECO with slice-route-18; every fill and ring hop at SS and FF
+     - -49.5 (the top's act_ready[0] path)
+     - -11,175
+     - +4.1 at SS, -1.0 at FF (inside the top); hops +101.3 at FF at least
+     - 
+     - 
+     - 
+     - flat-timing-4.rst
 
 Commits behind the figures
 --------------------------

@@ -48,7 +48,7 @@ runs/runs.rst lists the older ones.
 | SLVT share | at most 32% of cells | slice 1.3%, top 25.9% (first outline) | runs/slice-route-18, runs/top-route-15 |
 | idle power | at most 15% of full load | 5.6% at TT (idle 12.6 mW, workload 225.6 mW) on the previous slice | `make check-idle-power` on runs/top-route-15 with runs/slice-route-11 |
 | static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice VDD 0.53% and VSS 0.62%; top 0.79% VDD and 0.52% VSS on the first outline (estimates: typical-only SRAM power) | sign-off runs on slice-route-18 and top-route-15 |
-| flat timing and neighbour hold | met at SS and FF, every hop held | every fill and ring hop held at both corners; setup -173.7 ps at SS, hold -29.0 ps at FF (`ring_out_valid`) on the previous slice | runs/flat-timing-3 |
+| flat timing and neighbour hold | met at SS and FF, every hop held | every fill and ring hop held at both corners (least +101.3 ps at FF); setup -49.5 ps at SS and hold -1.0 ps at FF on the top's own paths, before the top's ECO | runs/flat-timing-4 |
 | scan chains | at most 800 flops, one clock | shift simulation passes every chain (8 of 8 slice, 76 of 76 top) | `make scan-sim-slice`, `scan-sim-top` on top-route-14 and slice-route-11 |
 | reset | no control output unknown | passes at 16 and 8 cycles at both levels | `make reset-sim` on `4936487` |
 | coverage, mutants | 90%; 85% of 30 and 70% of 20 | slice 29/30 and 18/20 mutants, coverage passing, in slice-route-18's sign-off run; top 28/30 and 20/20 (survivors 21 and 29) with the new bench list (`--only design,bench,mutants` on `0ac403f`), coverage 619/619 and 271/271 (runs/bench-9) | runs/slice-route-18-signoff.txt, runs/bench-13, runs/bench-9 |
@@ -103,8 +103,9 @@ Open:
   trunks' own route the range M6-M7 for signals too stopped on GRT-0228 (runs/top-route-19).
 - The scan playback on gates (`make scan-multicycle-gate`) has run only on the first outline's
   netlists (runs/scan-multicycle-1).
-- Flat timing, idle power, the top's hold-buffer and SLVT shares, and neighbour hold, on the new
-  levels. The top's 9.11% was counted before the check took in the ECO's delay cells.
+- Flat timing on the final top (runs/flat-timing-4 read it before its ECO, with every hop held),
+  idle power, and the top's hold-buffer and SLVT shares on the new levels. The top's 9.11% was
+  counted before the check took in the ECO's delay cells.
 
 ## Build and check
 
