@@ -788,6 +788,16 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 
      - flat-timing-4.rst
+   * - eco-7
+     - sgu_slice
+     - slice-route-18's ECO again with a 10 ps setup margin, 4 threads; whole sign-off run SIGNOFF PASS
+     - +5.8 (flow), +4.5 in sign-off
+     - 0
+     - +6.2, met at every corner in sign-off
+     - 0
+     - 0 after two route sessions
+     - 46,332 cells, 5,884 um2 (47.9%)
+     - eco-7.rst
 
 Commits behind the figures
 --------------------------
@@ -824,4 +834,4 @@ routed top-route-5 and slice-route-8 (flat-timing-1), top-route-14 and slice-rou
 (flat-timing-2), and top-route-15 and slice-route-11 (flat-timing-3, on ``5ba66a9``).
 
 Later records name their own commit. runs/slice-route-12 was made on ``6621022``, runs/eco-6 on
-``4fd5c69``, and slice-route-13 to 18, top-route-18 and top-route-19 on the commits their records name.
+``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4 and eco-7 on the commits their records name.

@@ -76,3 +76,5 @@ before the registers' mean arrival (268.6 ps) from which the input budget counts
 of every hop loses those 58 ps and the output side gains them. A split of the same 950 ps with more
 of it on the output (for example 375 and 575 ps) would move that margin to where it is spent. It
 needs a new slice run and was not tried.
+
+The ECO ran again with a setup margin of 10 ps, and that slice passes sign-off (runs/eco-7).
