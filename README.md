@@ -71,7 +71,9 @@ Closed:
 - The slice's clock with one gate level, SLVT tree buffers and far-sink buffers beside their driver,
   and sign-off's port skew passes (runs/slice-route-18).
 - The slice: SIGNOFF PASS in a whole sign-off run on the slice of runs/eco-7, after two ECO rounds
-  (the second with a 10 ps setup margin), with its figures in runs/signoff.csv.
+  (the second with a 10 ps setup margin), with its figures in runs/signoff.csv. Its ECO ran at
+  `SLICE_ECO_CORES=4`, the thread count that its result repeats at, so a rebuild passes that
+  setting (the default is 6).
 - The fill chain's slice budgets (385 ps in, 565 ps out), whose two shares and the hop's channel,
   skew and OCV add up to 856 of the 862 ps (doc/plan.rst, Port budgets across the boundary).
 - The counter snapshot after a ring reset: no read returns a copy from before the reset or a
@@ -94,8 +96,9 @@ Open:
   Top timing, clocks and sign-off stand as measured on runs/top-route-15 (first outline: setup, output and hold
   misses, 869 slew pins, 102 M6 spacing misses at the trunks, one M4 spacing miss, port skew
   60.3 ps).
-- Insertion (591.8 ps) and skew (86.4 ps) across the hierarchy are met on top-route-19 before its
-  ECO, and are read again on the final top.
+- Insertion (591.8 ps) and skew (85.7 ps) across the hierarchy are met on top-route-19 before its
+  ECO, and are read again on the final top. The slices' `clk` pins see a slew of 96 to 117 ps at SS
+  from the H-tree's row legs, which the top's clock-slew check has not yet judged.
 - Trunk layers: `make check-htree-layers` fails 20 of 26 items on top-route-19's global-route
   database. The `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to
   50 um on M3 to M5, because those nets drive slice pins and take the signal range. Giving the
