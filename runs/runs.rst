@@ -798,6 +798,16 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 0 after two route sessions
      - 46,332 cells, 5,884 um2 (47.9%)
      - eco-7.rst
+   * - scan-multicycle-2
+     - both levels, gates
+     - scan playback on eco-7's slice and top-route-19 before its ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67 of 67 chains, 238 cycles, 0 differ
+     - scan-multicycle-2.rst
 
 Commits behind the figures
 --------------------------
@@ -834,4 +844,4 @@ routed top-route-5 and slice-route-8 (flat-timing-1), top-route-14 and slice-rou
 (flat-timing-2), and top-route-15 and slice-route-11 (flat-timing-3, on ``5ba66a9``).
 
 Later records name their own commit. runs/slice-route-12 was made on ``6621022``, runs/eco-6 on
-``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4 and eco-7 on the commits their records name.
+``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4, eco-7 and scan-multicycle-2 on the commits their records name.

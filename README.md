@@ -103,8 +103,8 @@ Open:
   database. The `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to
   50 um on M3 to M5, because those nets drive slice pins and take the signal range. Giving the
   trunks' own route the range M6-M7 for signals too stopped on GRT-0228 (runs/top-route-19).
-- The scan playback on gates (`make scan-multicycle-gate`) has run only on the first outline's
-  netlists (runs/scan-multicycle-1).
+- The scan playback on gates (`make scan-multicycle-gate`) passes on eco-7's slice and the top
+  before its ECO (runs/scan-multicycle-2), and is run again on the final top.
 - Flat timing on the final top (runs/flat-timing-4 read it before its ECO, with every hop held),
   idle power, and the top's hold-buffer and SLVT shares on the new levels. The top's 9.11% was
   counted before the check took in the ECO's delay cells.
