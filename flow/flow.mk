@@ -143,17 +143,20 @@ eco_repair = if [ -f $(2)/5_4_eco.repair ]; then \
 # output folder $(3) and threads $(4)
 # The repaired database becomes 5_route.odb, which the finishing stage reads, only when sign-off's own
 # slack and electrical checks read it better than the unrepaired one (flow/scripts/eco_accept.py);
-# otherwise the unrepaired one does. Each sign-off run has its own output folder. Exit status 1 is a
-# verdict of sign-off, and the script then reads its report; any other failure stops the step.
+# otherwise the unrepaired one does. Each sign-off run has its own output folder, and the two run side by
+# side (about 25 minutes each at the top). Exit status 1 is a verdict of sign-off, and the script then reads
+# its report; any other failure stops the step.
 eco_accept = if [ ! -f $(2)/5_4_eco_repaired.odb ]; then \
     cp $(2)/5_3_fillcell.odb $(2)/5_route.odb; \
     echo "eco_accept: no repaired database; 5_route.odb is the unrepaired database" | tee $(2)/5_4_eco_accept.txt; \
   else \
-    mkdir -p $(3) && \
+    mkdir -p $(3) || exit 1; \
     { $(SIGNOFF) run $(1) -D database=$(2)/5_3_fillcell.odb --only slack,electrical -j $(4) \
-        --out $(3)/unrepaired > $(3)/unrepaired.log 2>&1 || [ $$? -eq 1 ]; } && \
+        --out $(3)/unrepaired > $(3)/unrepaired.log 2>&1 || [ $$? -eq 1 ]; } & \
+    unrepaired=$$!; \
     { $(SIGNOFF) run $(1) -D database=$(2)/5_4_eco_repaired.odb --only slack,electrical -j $(4) \
         --out $(3)/repaired > $(3)/repaired.log 2>&1 || [ $$? -eq 1 ]; } && \
+    wait $$unrepaired && \
     status=0 && \
     { python3 flow/scripts/eco_accept.py $(3)/unrepaired $(3)/repaired $(2)/5_4_eco_repaired.txt \
         > $(2)/5_4_eco_accept.txt || status=$$?; } && \
