@@ -186,12 +186,12 @@ $(PD_POWER)/cells.v: $(PD_NETLISTS)/sgu_slice.v $(PD_NETLISTS)/sgu_top.v
 	@mkdir -p $(PD_POWER)
 	python3 scripts/check_power_cells.py --platform $(PD_PLATFORM) --out $@ $(addprefix --netlist ,$^)
 
+# Verilator 5.046 stops with an internal error (V3Localize) when it traces either bench, unless its own
+# optimizations are off.
 $(PD_POWER)/sgu_slice/workload.vcd: $(PD_NETLISTS)/sgu_slice.v $(PD_POWER)/cells.v
-	python3 scripts/check_power_activity.py --bench sgu_slice_tb --work $(dir $@) $(PD_POWER_RUNS) \
+	python3 scripts/check_power_activity.py --bench sgu_slice_tb --work $(dir $@) $(PD_POWER_RUNS) --verilator-option=-O0 \
 	  scripts/check_power_harness.sv tb/sgu_slice_tb.sv $^ $(PD_MODELS)
 
-# Verilator 5.046 stops with an internal error (V3Localize) when it traces the top bench, unless its own
-# optimizations are off.
 $(PD_POWER)/sgu_top/workload.vcd: $(PD_NETLISTS)/sgu_top.v $(PD_POWER)/cells.v
 	python3 scripts/check_power_activity.py --bench sgu_top_tb --work $(dir $@) $(PD_POWER_RUNS) --verilator-option=-O0 \
 	  scripts/check_power_harness.sv tb/sgu_top_tb.sv $^ $(PD_SLICE_RTL) $(PD_MODELS)
