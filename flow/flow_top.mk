@@ -168,12 +168,11 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 # joins the repair now that the port paths start at registers: the routed act_data outputs missed by 188.5 ps
 # behind weak drivers (runs/top-route-5).
 TOP_ECO_REPAIR := design setup hold
-# The repaired top is routed again in full, from the guides, as in the main route. Routed around the wires
-# of the nets that kept them, the 4,460 changed nets met 32,835 violations in the first pass (runs/top-route-19).
-TOP_ECO_ORFS = $(TOP_ORFS) ECO_FULL_ROUTE=1
+# The changed nets keep the guides of the repair's incremental global route (flow/scripts/eco.tcl, runs/eco-8).
+TOP_ECO_ORFS = $(TOP_ORFS) ECO_KEEP_GUIDES=1
 # private: a target-specific value is otherwise inherited by every prerequisite built for this target, so
 # each stage key from the slice views on took the ECO setting, and the whole top rebuilt from synthesis.
-$(TOP_STAMPS)/top-eco.key: private TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_FULL_ROUTE=1
+$(TOP_STAMPS)/top-eco.key: private TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_KEEP_GUIDES=1
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
 

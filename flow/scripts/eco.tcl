@@ -106,11 +106,6 @@ proc over_capacitance {instances} {
 # ECO_REPAIR names the kinds of miss that the ECO repairs (default: setup hold); none only reports. design
 # repairs slew and capacitance on the extracted wires (repair_design), ahead of timing: routed detours put
 # 192 pins over the 320 ps slew limit at SS on a slice whose placement had none (runs/slice-route-8).
-# ECO_FULL_ROUTE=1 (the top) routes every signal net again after the repair, on the guides of the main
-# global route and of the repair's incremental one. The global router does not count the wires of nets that
-# keep them, so the top's 4,460 changed nets were guided as if the die were empty (2% usage against 10% in
-# the main route) and the detailed router's first pass met 32,835 violations (runs/top-route-19).
-set full_route [env_var_equals ECO_FULL_ROUTE 1]
 set repair_kinds [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {setup hold}}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
@@ -220,15 +215,27 @@ proc destroy_net_wires {instances} {
 # violations in its first pass (runs/top-route-3). So the nets that keep their wires lose their guides, and
 # a plain global route, which leaves nets with wires alone, guides only the nets that lost theirs.
 # The same holds before every later global route, after a detailed route has wired the others.
+# That plain route does not count the kept wires, though, and guided the top's 4,460 changed nets as if the
+# die were empty (2% usage against 10% in the main route), so the detailed router's first pass met 32,835
+# violations (runs/eco-8). With ECO_KEEP_GUIDES=1 (the top) the nets keep the guides of the repair's
+# incremental global route, which counted every net, and the plain route runs only for nets without guides.
 proc guide_unrouted {} {
   set kept 0
+  set unguided 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
       incr kept
+    } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
+              [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
     }
   }
-  puts "eco: guides cleared on $kept nets that keep their wires"
+  puts "eco: guides cleared on $kept nets that keep their wires; $unguided nets without wires have no guides"
+  if {[env_var_equals ECO_KEEP_GUIDES 1] && $unguided == 0} {
+    puts "eco: the nets without wires keep their guides"
+    return
+  }
   # Ten rounds against congestion, as in the top's main global route: with the default 50, the top's
   # ECO spent 54 minutes on its spine's overflow (runs/top-route-15).
   global_route -allow_congestion -congestion_iterations 10 -verbose
@@ -450,33 +457,6 @@ if {![env_var_exists_and_non_empty ECO_RESUME]} {
   over_capacitance $changed
   file delete $access_file $ripup_file $next_file $count_file
   write_db $::env(RESULTS_DIR)/5_4_eco_patched.odb
-  if {$full_route} {
-    write_file $next_file 5_4_eco_patched.odb
-    error "eco: repair written to 5_4_eco_patched.odb; the full route follows in a new session"
-  }
-} elseif {$full_route} {
-  # Hook first, since it checks and takes the trunk wires itself
-  if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
-    source $::env(PRE_DETAIL_ROUTE_TCL)
-  }
-  set destroyed 0
-  set unguided {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unguided [$net getName]
-    }
-  }
-  if {[llength $unguided]} {
-    error "eco: [llength $unguided] nets have no global route guides for the full route: [lrange $unguided 0 9]"
-  }
-  puts "eco: full route from $::env(ECO_IN); $destroyed nets lose their wires and keep their guides"
 } else {
   set cells {}
   foreach name [read_list $access_file] {
@@ -504,33 +484,21 @@ if {![env_var_exists_and_non_empty ECO_RESUME]} {
     }
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      $net clearGuides
       incr ripped
     }
   }
   puts "eco: resumed from $::env(ECO_IN); [llength $cells] cells without pin access and their neighbours, and [llength $near] cells beside the last violations, lose the wires of $rerouted nets; $ripped more nets are ripped up"
 }
 
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-if {$full_route} {
-  # The main route's settings
-  set droute_args [list -output_drc $drc_report -verbose 1]
-  append_env_var droute_args dbProcessNode -db_process_node 1
-  append_env_var droute_args OR_SEED -or_seed 1
-  append_env_var droute_args OR_K -or_k 1
-  append_env_var droute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var droute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var droute_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var droute_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-} else {
-  guide_unrouted
+guide_unrouted
 
-  # Seven router passes (0 to 6), then the rip-up rounds below
-  # From the eighth pass on, every second pass of the router searches whole regions again. On the slice's
-  # repair they took 7.5 minutes and 33 GB each at 58 violations, against 20 s for the passes between, and
-  # removed one violation each (runs/slice-route-11), so the nets still in violation get new guides instead.
-  set droute_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 6]
-}
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# Seven router passes (0 to 6), then the rip-up rounds below
+# From the eighth pass on, every second pass of the router searches whole regions again. On the slice's
+# repair they took 7.5 minutes and 33 GB each at 58 violations, against 20 s for the passes between, and
+# removed one violation each (runs/slice-route-11), so the nets still in violation get new guides instead.
+set droute_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 6]
 
 # Nets named in the router's violation report
 proc violation_nets {report} {
@@ -564,7 +532,7 @@ proc eco_detailed_route {droute_args} {
   if {![catch {tee -variable output [list detailed_route {*}$droute_args]} message]} {
     return
   }
-  if {$::full_route || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
     error $message
   }
   set name [file dirname $pin]
@@ -595,7 +563,7 @@ set handle [open $count_file a]
 puts $handle $violations
 close $handle
 puts "eco: route left $violations violations (sessions before: [expr {[llength $counts] ? [join $counts {, }] : {none}}])"
-set stalled [expr {$violations > 0 && ($full_route || ([llength $counts] > 0 && $violations >= [lindex $counts end]))}]
+set stalled [expr {$violations > 0 && [llength $counts] > 0 && $violations >= [lindex $counts end]}]
 if {$violations > 0 && !$stalled} {
   set nets {}
   foreach name $names {
