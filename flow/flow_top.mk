@@ -164,21 +164,21 @@ $(TOP_STAMPS)/top-route.done: $(TOP_STAMPS)/top-route.key
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb.
 # The first session extracts, reports both corners and writes the routed database unchanged; a miss or a slew
-# or capacitance violation is repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2). Setup
-# joins the repair now that the port paths start at registers: the routed act_data outputs missed by 188.5 ps
-# behind weak drivers (runs/top-route-5).
-TOP_ECO_REPAIR := design setup hold
-# The changed nets keep the guides of the repair's incremental global route (flow/scripts/eco.tcl, runs/eco-8).
-TOP_ECO_ORFS = $(TOP_ORFS) ECO_KEEP_GUIDES=1
+# or capacitance violation is repaired in a second session, as at the slice (flow/flow.mk, runs/eco-2).
+# The top's ECO only reports. Its repair of top-route-19 changed 4,402 nets, whose route with the other wires
+# kept met about 31,000 violations in the first pass whatever the guides, and routed again in full it lost
+# 28.6 ps of setup on the spine's long nets, so the acceptance step kept the unrepaired top (runs/eco-8).
+# Set TOP_ECO_REPAIR='design setup hold' to repair.
+TOP_ECO_REPAIR := none
 # private: a target-specific value is otherwise inherited by every prerequisite built for this target, so
 # each stage key from the slice views on took the ECO setting, and the whole top rebuilt from synthesis.
-$(TOP_STAMPS)/top-eco.key: private TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_KEEP_GUIDES=1
+$(TOP_STAMPS)/top-eco.key: private TOP_SETTINGS += ECO_REPAIR=$(TOP_ECO_REPAIR)
 $(TOP_STAMPS)/top-eco.key: FORCE | $(TOP_STAMPS)/top-route.done
 	$(call top_key,$(addprefix $(CURDIR)/flow/scripts/,eco.tcl grt_incremental.tcl) $(TOP_STAMPS)/top-route.key,Detailed routing,Finishing,$(TOP_RESULTS)/5_route.odb)
 
 $(TOP_STAMPS)/top-eco.done: $(TOP_STAMPS)/top-eco.key
-	$(TOP_ECO_ORFS) run $(call eco_first,$(TOP_ECO_REPAIR))
-	$(call eco_repair,$(TOP_ECO_ORFS),$(TOP_RESULTS),$(TOP_ECO_REPAIR))
+	$(TOP_ORFS) run $(call eco_first,$(TOP_ECO_REPAIR))
+	$(call eco_repair,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_REPAIR))
 	touch $@
 
 # The repaired top becomes 5_route.odb only when sign-off reads it better than the unrepaired one, by the

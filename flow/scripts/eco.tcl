@@ -215,27 +215,15 @@ proc destroy_net_wires {instances} {
 # violations in its first pass (runs/top-route-3). So the nets that keep their wires lose their guides, and
 # a plain global route, which leaves nets with wires alone, guides only the nets that lost theirs.
 # The same holds before every later global route, after a detailed route has wired the others.
-# That plain route does not count the kept wires, though, and guided the top's 4,460 changed nets as if the
-# die were empty (2% usage against 10% in the main route), so the detailed router's first pass met 32,835
-# violations (runs/eco-8). With ECO_KEEP_GUIDES=1 (the top) the nets keep the guides of the repair's
-# incremental global route, which counted every net, and the plain route runs only for nets without guides.
 proc guide_unrouted {} {
   set kept 0
-  set unguided 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
       incr kept
-    } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
-              [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unguided
     }
   }
-  puts "eco: guides cleared on $kept nets that keep their wires; $unguided nets without wires have no guides"
-  if {[env_var_equals ECO_KEEP_GUIDES 1] && $unguided == 0} {
-    puts "eco: the nets without wires keep their guides"
-    return
-  }
+  puts "eco: guides cleared on $kept nets that keep their wires"
   # Ten rounds against congestion, as in the top's main global route: with the default 50, the top's
   # ECO spent 54 minutes on its spine's overflow (runs/top-route-15).
   global_route -allow_congestion -congestion_iterations 10 -verbose
@@ -484,7 +472,6 @@ if {![env_var_exists_and_non_empty ECO_RESUME]} {
     }
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      $net clearGuides
       incr ripped
     }
   }
