@@ -203,9 +203,11 @@ The static IR-drop limit of 3% per rail covers both levels, whose drops add. It 
 the top, from the bump points to the slices' M5 pins, and 0.75% in each slice, from its pins to its
 cells. Both shares are counted with ideal supplies at the bump points, so any drop in the chip's own
 bumps and package above them comes on top. The measured drops come from the sign-off runs of each
-level. The last of them, on the frozen outline, read 0.79% on VDD and 0.52% on VSS in the top
-(runs/top-route-15) and 0.39% on each rail in the slice (runs/slice-route-11). Both are estimates
-(see Estimates), and neither level has been analysed on the outline above yet.
+level. The slice reads 0.53% on VDD and 0.62% on VSS (runs/slice-route-18) and meets its share. The
+top, analysed with each slice's own power (71.9 mW a copy at TT), reads at most 1.80% on VDD and
+1.57% on VSS at its own cells, but 2.88% and 4.93% at the one node of each slice where the analysis
+puts that slice's current (runs/top-route-19). That is over its share and stands open. Both levels'
+figures are estimates (see Estimates).
 
 The SRAMs count 3 mW per activation bank and 2 mW per index buffer, 208 mW for the unit, and the
 plan estimates about 0.5 W in all at the typical corner. The unit enabled with no streams draws at
@@ -229,28 +231,26 @@ line, in runs/top-route-17), and its trunk's root buffer also stands 2 um inside
 
    * - from the ``clk`` pin to
      - plan's budget
-     - routed top-route-15 (``make check-clock``)
+     - finished top-route-19 with eco-7 (``make check-clock``)
    * - the eight slice ``clk`` pins
      - 313 ps
-     - 300.3 to 313.0 ps
+     - 282.9 to 290.3 ps
+   * - a slice's registers behind its pin, mean
+     - 240 ps
+     - 247.8 to 249.4 ps over the eight (225.2 to 296.5 ps in all)
    * - the top's own registers
      - within 30 ps of the slices' mean
-     - mean 685.0 ps (625.3 to 723.4 ps)
+     - mean 539.8 ps (519.5 to 591.8 ps)
    * - the latest register of the unit
      - 595 ps at most
-     - 803.5 ps
+     - 591.8 ps (the top's reset synchronizer)
    * - spread over every register (skew)
      - 100 ps at most
-     - 178.2 ps
+     - 83.7 ps (508.1 to 591.8 ps)
 
 ``ring_clk`` has no insertion budget of its own. In the same run its trunk reached the eight slice
-``ring_clk`` pins at 324.2 to 339.1 ps, and the arrival at its registers was not recorded.
-
-The top of runs/top-route-15 was built on the slice of runs/slice-route-11, which clocked its
-registers 371.1 to 488.6 ps behind its pin. The current slice (runs/slice-route-12) clocks them 246.4
-to 331.9 ps behind it, so with the same H-tree the latest register would come at about 645 ps. That
-is an estimate from two runs, not a measurement. No top has been routed on the current slice yet,
-and the table will be updated from the next routed top.
+``ring_clk`` pins at 286.9 to 292.8 ps, and its registers at 404.5 to 452.4 ps. The H-tree's row legs
+bring the slices' ``clk`` pins a slew of 101 to 123 ps at SS.
 
 Each port budget counts from the mean arrival of the port's clock at the unit's registers, which the
 plan's port budgets put about 570 ps after the ``clk`` pin. The chip's clock tree should therefore

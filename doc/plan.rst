@@ -405,12 +405,11 @@ the gated groups and about 57 ps of useful skew on the decoder's window register
 registers 371 to 489 ps behind its pin, runs/slice-route-11). The rank-order stage that needed the
 skew is now split in the RTL, and no register is clocked late on purpose.
 
-The first slice on this tree (runs/slice-route-12, routed and extracted, SS) clocks its registers
-246.4 to 331.9 ps behind the pin, with a mean of 263.9 ps and 95% of them by 276.3 ps. Every gate's
-group lies within 246 to 269 ps. The tail is about 50 registers on four leaves in the east channel,
-which alone put the latest register about 50 ps over this budget. The top on it (runs/top-route-16)
-showed that its west end's tree, below a buffer 165 um back along the spine from the H-tree's centre,
-now takes about 560 ps, some 67 ps more than the faster slice leaves it.
+On the finished levels (runs/top-route-19 with the slice of runs/eco-7, routed and extracted, SS) the
+eight slice pins lie within 7.4 ps (282.9 to 290.3 ps), each slice clocks its registers 225 to 297 ps
+behind its pin with a mean of about 249 ps, and the top's registers have a mean of 539.8 ps. The
+latest register is the top's reset synchronizer at 591.8 ps, and the skew over all 44,631 registers
+is 83.7 ps.
 
 Enable timing and hold into the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -770,13 +770,13 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - slice-route-18.rst
    * - top-route-19
      - sgu_top
-     - on slice-route-18's global-route views, 8 threads; routed, ECO repair running (the first tree stage stopped on GRT-0228)
-     - -0.67 at global route, -75.4 extracted, -26.4 after the ECO's repair (before its route)
-     - -48,231 extracted
-     - +3.95 at global route, -1.0 extracted, +10.0 after the repair
+     - on slice-route-18's global-route views, 8 threads; routed, finished without ECO repair (the repaired route read worse, eco-8); whole sign-off run with the slice of eco-7 (SIGNOFF FAIL: ir, and three out-of-date pending rows)
+     - -0.67 at global route, -75.4 extracted (flow), -52.2 in sign-off
+     - -13,660 in sign-off
+     - +3.95 at global route, -2.4 at FF in sign-off
      - 0
-     - 0 after 6 passes
-     - not read
+     - 0 after 6 passes; sign-off routing and DRC pass
+     - 39,130 cells, 6,494.9 um2
      - top-route-19.rst
    * - flat-timing-4
      - both levels, flat
@@ -808,6 +808,36 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 67 of 67 chains, 238 cycles, 0 differ
      - scan-multicycle-2.rst
+   * - eco-8
+     - sgu_top
+     - top-route-19's ECO: repair of 4,402 nets; route with the other wires kept stopped at about 31,000 violations (twice), full route clean but worse, not accepted
+     - -26.4 after the repair (flow), -80.8 in sign-off after the full route
+     - -7,109 in sign-off after the full route
+     - +10.0 after the repair, -2.9 at FF in sign-off after the full route
+     - 
+     - 0 after 6 passes (full route)
+     - 
+     - eco-8.rst
+   * - flat-timing-5
+     - both levels, flat
+     - finished top-route-19 with eco-7, both from their sign-off runs; every fill and ring hop at SS and FF
+     - -47.9 (top inputs)
+     - -9,865
+     - +5.7 at SS, -1.0 at FF (inside the top); hops +101.2 at FF at least
+     - 
+     - 
+     - 
+     - flat-timing-5.rst
+   * - scan-multicycle-3
+     - both levels, gates
+     - scan playback on the finished eco-7 and top-route-19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 67 of 67 chains, 238 cycles, 0 differ
+     - scan-multicycle-3.rst
 
 Commits behind the figures
 --------------------------
@@ -844,4 +874,4 @@ routed top-route-5 and slice-route-8 (flat-timing-1), top-route-14 and slice-rou
 (flat-timing-2), and top-route-15 and slice-route-11 (flat-timing-3, on ``5ba66a9``).
 
 Later records name their own commit. runs/slice-route-12 was made on ``6621022``, runs/eco-6 on
-``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4, eco-7 and scan-multicycle-2 on the commits their records name.
+``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4 and 5, eco-7, eco-8 and scan-multicycle-2 and 3 on the commits their records name.

@@ -51,8 +51,9 @@ The ECO's first session extracted it and read setup -75.4 ps (TNS -48.2 ns), hol
 slew and capacitance violations. The worst paths run from ``act_ready[0]`` (320 ps budget) through
 a 119 ps wire into the output words of the collector's link 0 FIFO. Its repair session reached
 setup -26.4 ps, hold +10.0 ps and no slew or capacitance miss by its own timing, on 488 cells and
-4,402 nets, whose route was still running when this record was written. The top has not had a
-sign-off run, and flat timing and its shares are not measured on it yet.
+4,402 nets. The route of that repair is recorded in runs/eco-8. Its first complete result, routed
+again in full, read worse than the unrepaired top in sign-off's checks, so the acceptance step kept
+the routed database as it was, and the finishing stage wrote the GDS of the unrepaired top.
 
 Clocks across the hierarchy
 ---------------------------
@@ -81,3 +82,90 @@ The top's mean came within about 5 ps of the slices' (about 535 ps), so the 35 p
 held. The latest register is the top's own reset synchronizer, 4 ps inside the limit. The ECO
 repairs data paths and leaves the tree as it is, but these figures are read again on the final
 database.
+
+Finished top and sign-off
+-------------------------
+
+The finished top without ECO repair (``make top-final`` with ``TOP_ECO_REPAIR=none`` on ``e8a1857``,
+in a copy of the build folder) was assembled with the slice of runs/eco-7: its final views (``make
+views-slice``, each corner in a session of its own), its GDS and its passing sign-off run. The
+acceptance step later chose the same database in the top's own build (runs/eco-8).
+
+``signoff run signoff/sgu_top.toml -j 4`` started on ``e8a1857`` (3 h 26 min, excerpt in
+runs/top-route-19-signoff.txt)::
+
+    SIGNOFF FAIL sgu_top (not signed off): 22 passed; failed: routing, ir, drc, levels;
+      open: slack, clocks, electrical, record
+
+Routing, DRC and the levels check failed only on their pending rows, which were left from
+runs/top-route-15 and under which nothing failed any more; those rows are gone from
+signoff/pending. IR drop is the one check that fails on the layout, and it stands in
+signoff/pending now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-15 (first outline)
+     - top-route-19
+   * - slack, setup SS
+     - -140.3 ps, 1,811 endpoints
+     - -52.2 ps (``act_ready[0]`` into the collector's link 0 output word), 966 of 17,134 endpoints,
+       13.66 ns in all
+   * - slack, hold FF
+     - -18.5 ps, 6 endpoints
+     - -2.4 ps (``idx_tdest[2]`` into the distributor's ``list_open``), 6 endpoints, in both modes
+   * - electrical
+     - 869 slew pins at SS
+     - 556 slew pins at SS (79 at TT, 46 at FF), worst 0.446 ns in the distributor against 0.32 ns;
+       capacitance passes
+   * - clocks
+     - port skew 60.3 ps, clock slew 69.6 ps at TT
+     - port skew 53.1 ps at SS against 44.4 ps on one register, and clock slew 145 ps at TT on 7 pins:
+       both at the reset synchronizer's first stage (below)
+   * - routing
+     - 102 M6 spacing misses at the trunks, one on M4
+     - passes; the pending row is out of date
+   * - ir
+     - 0.79% VDD, 0.52% VSS (no slice power counted)
+     - 2.88% VDD and 4.93% VSS against 2.25%, at the slices' nodes (below)
+   * - drc
+     - M4.S.1, 2 markers
+     - passes on 385 of the die's 1,922 windows (3 h 12 min of the run)
+   * - other checks
+     - 22 pass
+     - levels (the slice's passing run of runs/eco-7), lock, size, placement, design, grid, structure, macros, equiv, lvs, crossings, parasitics,
+       corners, power, rtl, exceptions, constrained, sdc, bench, coverage, gatesim and mutants pass
+       (mutants 28/30 and 20/20, survivors 21 and 29)
+
+The reset synchronizer's first stage (``u_reset_control/u_core_sync/first_stage``) stands at x =
+202 um on a leaf net of the west branch whose driver and other eleven sinks sit at x = 35 to 191 um,
+so its clock arrives late (582 ps at SS against the port registers' mean of 529 ps) and slowly. It
+is also the latest register of the hierarchy (591.8 ps).
+
+IR drop is read for the first time with the slices' own power (71.9 mW a copy at TT, from the
+passing slice run), 0.592 W in all. The top's own cells read at most 1.80% on VDD and 1.57% on VSS.
+The worst figures sit at one node of each slice, on M1 at the slice's centre, where the analysis
+puts that slice's whole current: 2.3 to 2.9% on VDD and 2.6 to 2.8% on VSS in the north row, 4.8 to
+4.9% on VSS in the south row. The grid has 312 to 338 stacks from M8 to each slice's M5 straps on
+each rail, so about 0.3 mA a stack. Whether the analysis feeds each slice through that one node, or
+the grid between its straps and the slice pins falls short, was not settled.
+
+Own checks on the finished top (build folder with the slice of runs/eco-7):
+
+==========================================  =====================================================
+check                                       result
+==========================================  =====================================================
+``check-clock`` (sign-off's SS parasitics)  insertion 591.8 ps, skew 83.7 ps (508.1 to 591.8 ps),
+                                            ``clk`` pins within 7.4 ps and ``ring_clk`` within
+                                            6.0 ps: pass; slice ``clk`` pin slew 101 to 123 ps
+``check-hold-buffers`` (top)                8.20% of cell area (532.3 of 6,494.9 um2): pass
+``check-slvt`` (top)                        28.4% of 39,130 cells: pass
+``check-channels``                          11.868 to 11.916 um: pass
+``check-htree-layers``                      fails 23 of 26 nets; the ``ring_trunk_row`` nets
+                                            run 145 to 150 um on M4, the ``clk_htree_row`` legs
+                                            36 to 50 um on M3 to M5
+``flat-timing`` (runs/flat-timing-5)        setup -47.9 ps at SS; hold -1.0 ps at FF inside the
+                                            top; every fill and ring hop holds (least +101.2 ps
+                                            at FF)
+==========================================  =====================================================

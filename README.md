@@ -11,19 +11,19 @@ ring and the clock H-tree.
 
 ![sgu_unit](runs/img/sgu_unit.png)
 
-*The assembled unit on the first outline, as routed in run top-route-15 with the slice of run slice-route-11: the eight
-slices with their activation banks and index buffer, the west logic and output collector in the
-spine, and the `clk` H-tree (red) and `ring_clk` trunk (blue).*
+*The assembled unit as finished in run top-route-19 with the slice of run eco-7: the eight slices
+with their activation banks and index buffer, the west logic and output collector in the spine, and
+the `clk` H-tree (red) and `ring_clk` trunk (blue).*
 
 **The slice is signed off; the top is not.** The slice of record (runs/eco-7, the routed slice of
 runs/slice-route-18 with its second ECO, 138.564 x 135.54 um) gives SIGNOFF PASS in a whole
-sign-off run, the first at either level. The top on it (runs/top-route-19) routes clean with no
-global overflow, and on its routed database, before its ECO, insertion and skew across the
-hierarchy are within their limits and every fill and ring hop holds at both corners. Its ECO had
-not finished and it has had no sign-off run when these figures were written, so the top's
-signed-off figures are still those of runs/top-route-15 (first outline). Release 1.0 has not been
-made. The open items stand in `signoff/pending` and below. Figures are from the commit that last
-changed this file and the runs named.
+sign-off run. The top of record (runs/top-route-19) is finished on it without ECO repair, because
+the repaired top read worse in sign-off after its route (runs/eco-8). Its whole sign-off run
+(runs/top-route-19-signoff.txt) leaves setup, hold, slew, clock and IR-drop items open.
+Insertion and skew across the hierarchy, the hold-buffer, SLVT and idle-power shares, the channels
+and every fill and ring hop at both corners are met on the finished levels. Release 1.0 has not
+been made. The open items stand in `signoff/pending` and below. Figures are from the commit that
+last changed this file and the runs named.
 
 ## Targets and measured results
 
@@ -36,26 +36,26 @@ runs/runs.rst lists the older ones.
 | unit throughput | 64 activations a cycle | 64.00; random 25% bitmaps 62.74 | top bench `workload`, `random_bitmaps` (runs/decoder-timing) |
 | slice latency | at most 12 cycles | 12 on an idle slice, counted per link word from the index word that closes it; each further link word of that index word one cycle later | slice bench `workload` and timed `latency` case (runs/bench-10, runs/bench-11) |
 | unit latency | at most 17 cycles | 17, counted the same way | top bench `workload` and `latency` case (runs/bench-10; 16 of 16 bench items on `1d1dba2`) |
-| insertion delay | at most 595 ps | 591.8 ps to the latest register (the top's reset synchronizer), SS, routed top before its ECO with the routed slice | `make check-clock` on runs/top-route-19 with runs/slice-route-18 (runs/top-route-19-clock.txt), and with runs/eco-7 |
-| skew across the hierarchy | at most 100 ps | 85.7 ps with the slice of eco-7 (86.4 ps with slice-route-18's), over 44,631 registers; the top's mean 539.8 ps, about 5 ps after the slices' | `make check-clock` on runs/top-route-19 with runs/eco-7 and runs/slice-route-18 |
-| `clk` and `ring_clk` slice pins | within 20 ps | 7.0 and 5.9 ps routed at SS | runs/top-route-19 |
+| insertion delay | at most 595 ps | 591.8 ps to the latest register (the top's reset synchronizer), SS, finished top with the slice of record, sign-off parasitics | `make check-clock` on runs/top-route-19 with runs/eco-7 |
+| skew across the hierarchy | at most 100 ps | 83.7 ps over 44,631 registers (508.1 to 591.8 ps); the top's mean 539.8 ps | `make check-clock` on runs/top-route-19 with runs/eco-7 |
+| `clk` and `ring_clk` slice pins | within 20 ps | 7.4 and 6.0 ps at SS; `clk` pin slew 101 to 123 ps | runs/top-route-19 |
 | slice setup and hold | met at SS and FF | setup +4.5 ps, hold +6.2 ps, met at every corner and mode in sign-off | runs/eco-7 (runs/eco-7-signoff.txt) |
 | slice slew and capacitance | no miss | none (104 slew pins before slice-route-18's ECO) | runs/eco-7, runs/slice-route-18 |
-| top setup and hold | met at SS and FF | new die: setup -75.4 ps and hold -1.0 ps extracted after the route, -26.4 and +10.0 ps after the ECO's repair before its route (top-route-19, no sign-off run); routed and signed off only on the first outline: setup -140.3 ps, output -97.3 ps, hold -18.5 ps at FF, no ECO | runs/top-route-19, runs/top-route-15 (runs/top-route-15-signoff.txt) |
+| top setup and hold | met at SS and FF | setup -52.2 ps at SS (966 endpoints, the `act_ready` and index inputs), hold -2.4 ps at FF (6 endpoints), no ECO repair; the repaired top read -80.8 and -2.9 ps after its route and was not taken | runs/top-route-19 (runs/top-route-19-signoff.txt), runs/eco-8 |
 | slice routing | no violation | 0 after 7 passes, 0 after the ECO, no global overflow; sign-off routing, DRC and LVS pass | runs/slice-route-18, runs/eco-7 |
-| top routing | no violation, no overflow | new die: no global overflow and 0 violations after 6 detailed passes on the slice of record (top-route-19, no sign-off run); first outline: 102 M6 spacing misses at the trunks and one on M4 in sign-off | runs/top-route-19, runs/top-route-18, runs/top-route-15 |
+| top routing | no violation, no overflow | no global overflow, 0 violations after 6 detailed passes; sign-off's routing check passes | runs/top-route-19 |
 | slice utilization | 48% | 47.9% routed (5,884 um2 of cells over 12,295 um2 outside the macros); regions 48.8/45.2/55.0% | `make check-utilization` on runs/eco-7, `make slice-check-floorplan` |
-| channels | at most 12 um | 11.838 to 11.886 um | `make check-channels` on runs/top-route-15 |
-| hold buffers | under 10% of cell area per level | slice 4.38% with every hold cell counted (the 384 chain-input cells and the ECO's delay cells among them); top 9.11% on the first outline, counted before the check took in the ECO's delay cells | `make pd-hold-buffers-slice` on runs/eco-7, runs/top-route-15 |
-| SLVT share | at most 32% of cells | slice 1.3%, top 25.9% (first outline) | runs/eco-7, runs/top-route-15 |
-| idle power | at most 15% of full load | 5.6% at TT (idle 12.6 mW, workload 225.6 mW) on the previous slice | `make check-idle-power` on runs/top-route-15 with runs/slice-route-11 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice passes on both rails (0.53% VDD and 0.62% VSS on slice-route-18); top 0.79% VDD and 0.52% VSS on the first outline (estimates: typical-only SRAM power) | sign-off runs on eco-7, slice-route-18 and top-route-15 |
-| flat timing and neighbour hold | met at SS and FF, every hop held | every fill and ring hop held at both corners (least +101.3 ps at FF); setup -49.5 ps at SS and hold -1.0 ps at FF on the top's own paths, before the top's ECO | runs/flat-timing-4 |
+| channels | at most 12 um | 11.868 to 11.916 um | `make check-channels` on runs/top-route-19 |
+| hold buffers | under 10% of cell area per level | slice 4.38%, top 8.20%, with every hold cell counted (the chain-input cells and the ECO's delay cells among them) | `make check-hold-buffers` on runs/eco-7 and runs/top-route-19 |
+| SLVT share | at most 32% of cells | slice 1.3%, top 28.4% | `make check-slvt` on runs/eco-7 and runs/top-route-19 |
+| idle power | at most 15% of full load | 8.1% at TT (idle 17.8 mW, workload 219.7 mW, standard cells of the top and eight slices) | `make check-idle-power` on runs/top-route-19 with runs/eco-7 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice passes (0.53% VDD, 0.62% VSS on slice-route-18); top fails, 2.88% VDD and 4.93% VSS at the slices' nodes with the slices' own power counted for the first time, its own cells 1.80% and 1.57% (estimates: typical-only SRAM power) | sign-off runs on eco-7, slice-route-18 and top-route-19 |
+| flat timing and neighbour hold | met at SS and FF, every hop held | every fill and ring hop held at both corners (least +101.2 ps at FF); setup -47.9 ps at SS on top inputs and hold -1.0 ps at FF inside the top | runs/flat-timing-5 |
 | scan chains | at most 800 flops, one clock | shift simulation passes every chain (8 of 8 slice, 76 of 76 top) | `make scan-sim-slice`, `scan-sim-top` on top-route-14 and slice-route-11 |
 | reset | no control output unknown | passes at 16 and 8 cycles at both levels | `make reset-sim` on `4936487` |
 | coverage, mutants | 90%; 85% of 30 and 70% of 20 | slice: coverage and mutants pass in eco-7's sign-off run (29/30 and 18/20 in slice-route-18's); top 28/30 and 20/20 (survivors 21 and 29) with the new bench list (`--only design,bench,mutants` on `0ac403f`), coverage 619/619 and 271/271 (runs/bench-9) | runs/eco-7-signoff.txt, runs/slice-route-18-signoff.txt, runs/bench-13, runs/bench-9 |
 | outline | slice at most 22,583 um2, die at most 220,940 um2 | 138.564 x 135.54 um (18,781 um2) and 611.82 x 305.91 um (187,160 um2), derived again at 48% | doc/plan.rst (Slice outline) |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 pass (figures in runs/signoff.csv); top: SIGNOFF OPEN, 22 pass (first outline), not run on the new die | runs/eco-7-signoff.txt, runs/top-route-15-signoff.txt |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 pass (figures in runs/signoff.csv); top: SIGNOFF FAIL, 22 pass, IR drop failed, slack, clocks and electrical open (routing, DRC and levels failed only on out-of-date pending rows, since removed) | runs/eco-7-signoff.txt, runs/top-route-19-signoff.txt |
 
 ## What is closed and what is open
 
@@ -87,27 +87,32 @@ Closed:
 - The top bench's busy-link check, which catches the last control mutant (runs/bench-12).
 - Hand-off views, the views check and the assembled GDS check (`make views`, runs/views-1), and
   the picture of the assembled unit (`make unit-image`).
-- The CI steps pass (about 29 minutes on `c997c2f`, over the 20 minutes aimed at, mostly the
-  top's bench and the slice's placement).
+- The CI steps pass, mostly in the top's bench and the slice's placement.
+- The top finished on the slice of record (runs/top-route-19): insertion 591.8 ps and skew 83.7 ps
+  across the hierarchy, slice pins within 7.4 ps (`clk`) and 6.0 ps (`ring_clk`), channels, the
+  hold-buffer (8.20%), SLVT (28.4%) and idle-power (8.1%) shares, sign-off's routing, LVS, bench,
+  coverage, mutants and gate-level checks. Flat timing holds every fill and ring hop at both
+  corners (runs/flat-timing-5), and the scan playback on gates passes on the finished levels
+  (runs/scan-multicycle-3).
 
 Open:
 
-- The top of record on the slice of record. top-route-19 routes clean and its ECO is not finished.
-  Top timing, clocks and sign-off stand as measured on runs/top-route-15 (first outline: setup, output and hold
-  misses, 869 slew pins, 102 M6 spacing misses at the trunks, one M4 spacing miss, port skew
-  60.3 ps).
-- Insertion (591.8 ps) and skew (85.7 ps) across the hierarchy are met on top-route-19 before its
-  ECO, and are read again on the final top. The slices' `clk` pins see a slew of 96 to 117 ps at SS
-  from the H-tree's row legs, which the top's clock-slew check has not yet judged.
-- Trunk layers: `make check-htree-layers` fails 20 of 26 items on top-route-19's global-route
-  database. The `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to
-  50 um on M3 to M5, because those nets drive slice pins and take the signal range. Giving the
-  trunks' own route the range M6-M7 for signals too stopped on GRT-0228 (runs/top-route-19).
-- The scan playback on gates (`make scan-multicycle-gate`) passes on eco-7's slice and the top
-  before its ECO (runs/scan-multicycle-2), and is run again on the final top.
-- Flat timing on the final top (runs/flat-timing-4 read it before its ECO, with every hop held),
-  idle power, and the top's hold-buffer and SLVT shares on the new levels. The top's 9.11% was
-  counted before the check took in the ECO's delay cells.
+- The top's timing. Its setup misses are all on inputs (`act_ready` into the collector's output
+  words, the index stream into the distributor's beat registers), -52.2 ps in sign-off, with
+  -2.4 ps of hold at FF and 556 slew pins at SS. The ECO's repair took the slew misses to 40 and
+  halved the failing endpoints, but its route either did not converge with the other wires kept or,
+  routed again in full, lost 28.6 ps on a spine net, so the acceptance step kept the unrepaired
+  top (runs/eco-8). The top's ECO therefore only reports (`TOP_ECO_REPAIR := none`).
+- The top's clock at the reset synchronizer's first stage: port skew 53.1 ps against 44.4 ps and a
+  clock slew of 145 ps at TT, because it sits 141 um from the driver of its leaf net.
+- The top's IR drop: 2.88% on VDD and 4.93% on VSS against its 2.25% share, read at one node of each
+  slice once the slices' own power (71.9 mW a copy) is counted. The top's own cells read at most
+  1.80%. Whether this is the grid or the way the slice's current enters the analysis is not settled.
+- Trunk layers: `make check-htree-layers` fails 23 of 26 nets on the finished top. The
+  `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to 50 um on M3 to
+  M5, because those nets drive slice pins and take the signal range. Giving the trunks' own route
+  the range M6-M7 for signals too stopped on GRT-0228 (runs/top-route-19).
+- CI takes about 43 minutes (the last landing), against the 20 aimed at.
 
 ## Build and check
 
