@@ -206,8 +206,9 @@ bumps and package above them comes on top. The measured drops come from the sign
 level. The slice reads 0.53% on VDD and 0.62% on VSS (runs/slice-route-18) and meets its share. The
 top, analysed with each slice's own power (71.9 mW a copy at TT), reads at most 1.80% on VDD and
 1.57% on VSS at its own cells, but 2.88% and 4.93% at the one node of each slice where the analysis
-puts that slice's current (runs/top-route-19). That is over its share and stands open. Both levels'
-figures are estimates (see Estimates).
+puts that slice's current (runs/top-route-19). That node reaches the grid through one point on each
+of the slice's 72 pin shapes, not along the straps where the grid's stacks stand, so the figure is
+pessimistic, and it stands open. Both levels' figures are estimates (see Estimates).
 
 The SRAMs count 3 mW per activation bank and 2 mW per index buffer, 208 mW for the unit, and the
 plan estimates about 0.5 W in all at the typical corner. The unit enabled with no streams draws at

@@ -145,11 +145,22 @@ is also the latest register of the hierarchy (591.8 ps).
 
 IR drop is read for the first time with the slices' own power (71.9 mW a copy at TT, from the
 passing slice run), 0.592 W in all. The top's own cells read at most 1.80% on VDD and 1.57% on VSS.
-The worst figures sit at one node of each slice, on M1 at the slice's centre, where the analysis
-puts that slice's whole current: 2.3 to 2.9% on VDD and 2.6 to 2.8% on VSS in the north row, 4.8 to
-4.9% on VSS in the south row. The grid has 312 to 338 stacks from M8 to each slice's M5 straps on
-each rail, so about 0.3 mA a stack. Whether the analysis feeds each slice through that one node, or
-the grid between its straps and the slice pins falls short, was not settled.
+The worst figures sit at one node of each slice, on M1 at the slice's centre: 2.3 to 2.9% on VDD
+and 2.6 to 2.8% on VSS in the north row, 4.8 to 4.9% on VSS in the south row. The network that the
+analysis solves was written out with ``write_pg_spice`` from sign-off's own script (slices' power
+only, scratch run). It joins that node to one point on each of the slice's 72 M5 pin shapes, at the
+ends and the middle of its 26 straps, through resistors of 1 mOhm::
+
+    R108458 ITermNode_M1_79389_67536 Node_M5_12564_73194 R=1.000000e-03
+    R914993 Node_M5_12564_62480 Node_M5_12564_73194 R=4.133818e+01
+    R914996 Node_M5_12564_73194 Node_M6_12564_73280 R=1.966667e+00
+
+The top's grid reaches each strap through a stack about every 10.8 um (312 to 338 stacks a rail on
+each slice), with about 41 ohm of the 0.12 um strap between two stacks. So the whole 103 mA of a
+slice enters at 72 points, where in the slice it is spread along the straps over every stack. The
+figure is therefore the analysis's model of a hardened block more than the grid's, and it stands in
+signoff/pending as a fault of the command. No own check with the current spread over the stacks has
+been written yet.
 
 Own checks on the finished top (build folder with the slice of runs/eco-7):
 

@@ -49,7 +49,7 @@ runs/runs.rst lists the older ones.
 | hold buffers | under 10% of cell area per level | slice 4.38%, top 8.20%, with every hold cell counted (the chain-input cells and the ECO's delay cells among them) | `make check-hold-buffers` on runs/eco-7 and runs/top-route-19 |
 | SLVT share | at most 32% of cells | slice 1.3%, top 28.4% | `make check-slvt` on runs/eco-7 and runs/top-route-19 |
 | idle power | at most 15% of full load | 8.1% at TT (idle 17.8 mW, workload 219.7 mW, standard cells of the top and eight slices) | `make check-idle-power` on runs/top-route-19 with runs/eco-7 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice passes (0.53% VDD, 0.62% VSS on slice-route-18); top fails, 2.88% VDD and 4.93% VSS at the slices' nodes with the slices' own power counted for the first time, its own cells 1.80% and 1.57% (estimates: typical-only SRAM power) | sign-off runs on eco-7, slice-route-18 and top-route-19 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice passes (0.53% VDD, 0.62% VSS on slice-route-18); top fails, 2.88% VDD and 4.93% VSS at the slices' nodes with the slices' own power counted for the first time, where the analysis feeds each slice at 72 points (listed as a fault of `signoff`); its own cells 1.80% and 1.57% (estimates: typical-only SRAM power) | sign-off runs on eco-7, slice-route-18 and top-route-19 |
 | flat timing and neighbour hold | met at SS and FF, every hop held | every fill and ring hop held at both corners (least +101.2 ps at FF); setup -47.9 ps at SS on top inputs and hold -1.0 ps at FF inside the top | runs/flat-timing-5 |
 | scan chains | at most 800 flops, one clock | shift simulation passes every chain (8 of 8 slice, 76 of 76 top) | `make scan-sim-slice`, `scan-sim-top` on top-route-14 and slice-route-11 |
 | reset | no control output unknown | passes at 16 and 8 cycles at both levels | `make reset-sim` on `4936487` |
@@ -106,8 +106,10 @@ Open:
 - The top's clock at the reset synchronizer's first stage: port skew 53.1 ps against 44.4 ps and a
   clock slew of 145 ps at TT, because it sits 141 um from the driver of its leaf net.
 - The top's IR drop: 2.88% on VDD and 4.93% on VSS against its 2.25% share, read at one node of each
-  slice once the slices' own power (71.9 mW a copy) is counted. The top's own cells read at most
-  1.80%. Whether this is the grid or the way the slice's current enters the analysis is not settled.
+  slice once the slices' own power (71.9 mW a copy) is counted. The analysis feeds each slice's
+  whole current through one point on each of its 72 pin shapes rather than along the straps where
+  the grid's stacks stand, so the row is listed as a fault of `signoff`; the top's own cells read at
+  most 1.80%. No own check stands in for it yet (runs/top-route-19).
 - Trunk layers: `make check-htree-layers` fails 23 of 26 nets on the finished top. The
   `ring_trunk_row` nets run about 149 um on M4 and the `clk_htree_row` legs 36 to 50 um on M3 to
   M5, because those nets drive slice pins and take the signal range. Giving the trunks' own route
