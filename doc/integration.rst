@@ -522,10 +522,9 @@ Timing on the slice's models against flat timing
 The top's sign-off times the top with each slice as its timing model and abstract. Flat timing reads
 both routed netlists with their extracted parasitics instead. ``make timing-handoff`` runs both ways
 at SS and FF with the same script and the top's functional constraints, and reports the worst slack
-of each path class. The table gives the figures of runs/views-1, on top-route-15 with slice-route-11, both on the
-frozen outline.
-Both are unrepaired databases, so most classes miss and the figures show the difference between the
-two ways rather than closure.
+of each path class. The table gives the figures of runs/views-2, on the finished top of
+runs/top-route-19 with the slice of runs/eco-7. The top has no ECO repair, so its inputs miss, and
+the figures show the difference between the two ways as well as the margins.
 
 .. list-table:: Worst slack (ps), slice models / flat
    :header-rows: 1
@@ -537,64 +536,59 @@ two ways rather than closure.
      - setup, FF
      - hold, FF
    * - inside a slice
-     - (in the model) / -99.1
-     - (in the model) / 10.2
-     - (in the model) / 244.8
-     - (in the model) / 1.8
+     - (in the model) / 5.8
+     - (in the model) / 37.9
+     - (in the model) / 349.9
+     - (in the model) / 6.2
    * - inside the top
-     - -110.6 / -110.6
-     - -0.1 / -0.1
-     - 169.9 / 169.9
-     - -7.6 / -7.6
+     - 180.4 / 180.4
+     - 18.3 / 18.3
+     - 461.1 / 461.1
+     - -1.0 / -1.0
    * - top to slice
-     - -33.5 / -127.9
-     - 171.0 / 128.3
-     - 319.1 / 228.8
-     - 44.9 / 28.4
+     - 95.4 / 49.4
+     - 203.1 / 169.8
+     - 397.5 / 345.6
+     - 66.7 / 44.8
    * - slice to top
-     - -22.8 / -39.6
-     - 96.3 / 89.4
-     - 263.1 / 246.2
-     - 63.3 / 70.0
+     - 28.0 / 22.9
+     - 28.4 / 11.5
+     - 325.5 / 313.9
+     - 18.6 / 14.9
    * - fill hops
-     - 164.4 / 138.4
-     - 256.3 / 178.9
-     - 477.0 / 454.3
-     - 88.1 / 62.6
+     - 116.1 / 52.4
+     - 336.3 / 276.3
+     - 497.5 / 478.4
+     - 141.1 / 115.1
    * - ring hops
-     - 8979.3 / 8966.0
-     - 362.6 / 325.0
-     - 9223.8 / 9211.2
-     - 115.2 / 82.6
+     - 9124.6 / 9112.6
+     - 322.0 / 288.7
+     - 9364.4 / 9356.5
+     - 114.2 / 101.2
    * - inputs
-     - -140.3 / -173.7
-     - -14.9 / 17.8
-     - 101.7 / 57.1
-     - -18.5 / 22.3
+     - -52.2 / -47.9
+     - 7.6 / 5.7
+     - 132.6 / 110.3
+     - -2.4 / 17.2
    * - outputs
-     - -97.3 / -63.9
-     - 65.8 / 58.2
-     - 63.4 / 108.0
-     - 27.3 / -29.0
+     - 81.2 / 76.8
+     - 99.2 / 101.1
+     - 247.6 / 269.9
+     - 45.2 / 7.2
 
-Paths inside the top read the same both ways. Three differences matter for integration.
+Paths inside the top read the same both ways. Two differences matter for integration.
 
-The models are optimistic on paths into a slice. Their setup and hold values are single numbers
-that do not depend on the input edge, and the top's unrepaired index nets reach slice n3 with a
-400 ps edge against the models' 320 ps limit. There the slice's first cell, a hold buffer, takes
-375 ps in the flat netlist, so the path from the distributor into ``idx_format`` of n3 misses by
-127.9 ps flat and by 1.4 ps on the model.
-
-The models also give more hold on every hop. Between neighbouring slices the fill hops hold by
-119 to 137 ps at FF flat and by 157 to 174 ps on the models, and the top's hop into n0 by 62.6 ps
-against 88.1 ps. Every hop still holds flat at both corners, but the hop budget of the plan has to be
-judged on flat timing.
+The models are optimistic on paths that cross into or out of a slice. Their setup and hold values
+are single numbers that do not depend on the input edge or on the slice's own clock path in the
+placement. The models read 5 to 64 ps more setup and 4 to 60 ps more hold on those paths than flat
+timing. Every hop still holds flat at both corners, at least +101.2 ps at FF, but the plan's hop
+budget has to be judged on flat timing.
 
 Inputs and outputs move in opposite directions because their budgets count from different means.
 The top's own sign-off, like the model runs, takes the mean ``clk`` arrival over the top's registers,
-and flat timing takes it over every register of the unit. At SS the flat reference register sees
-``clk`` about 33 ps later, so the inputs lose about 33 ps flat and the outputs gain them, as the
-table shows and as described under Clocks.
+and flat timing takes it over every register of the unit. On these levels the two means lie about
+5 ps apart, so inputs and outputs differ by a few ps at SS. At FF the inputs' hold reads -2.4 ps on
+the models, on ``idx_tdest`` into the distributor, and +17.2 ps flat.
 
 H-tree script
 ~~~~~~~~~~~~~

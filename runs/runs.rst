@@ -838,6 +838,16 @@ rest on the SRAMs' typical-only views, or on the slice's estimated views at the 
      - 
      - 67 of 67 chains, 238 cycles, 0 differ
      - scan-multicycle-3.rst
+   * - views-2
+     - both levels, hand-off
+     - make views and timing-handoff on the finished top-route-19 and eco-7; views check 16 of 16, assembled GDS 6 of 6
+     - -52.2 on the models, -47.9 flat (top inputs)
+     - 
+     - -2.4 at FF on the models, -1.0 flat
+     - 
+     - 
+     - 
+     - views-2.rst
 
 Commits behind the figures
 --------------------------
@@ -874,4 +884,4 @@ routed top-route-5 and slice-route-8 (flat-timing-1), top-route-14 and slice-rou
 (flat-timing-2), and top-route-15 and slice-route-11 (flat-timing-3, on ``5ba66a9``).
 
 Later records name their own commit. runs/slice-route-12 was made on ``6621022``, runs/eco-6 on
-``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4 and 5, eco-7, eco-8 and scan-multicycle-2 and 3 on the commits their records name.
+``4fd5c69``, and slice-route-13 to 18, top-route-18, top-route-19, flat-timing-4 and 5, eco-7, eco-8, scan-multicycle-2 and 3 and views-2 on the commits their records name.

@@ -85,8 +85,9 @@ Closed:
 - The ECO with parasitics on its new nets and acceptance by sign-off's slack and electrical checks:
   on slice-route-12 it cleared hold and slew and was accepted (runs/eco-6).
 - The top bench's busy-link check, which catches the last control mutant (runs/bench-12).
-- Hand-off views, the views check and the assembled GDS check (`make views`, runs/views-1), and
-  the picture of the assembled unit (`make unit-image`).
+- Hand-off views of the finished levels, the views check and the assembled GDS check (`make
+  views`, `make timing-handoff`, runs/views-2), and the picture of the assembled unit (`make
+  unit-image`).
 - The CI steps pass, mostly in the top's bench and the slice's placement.
 - The top finished on the slice of record (runs/top-route-19): insertion 591.8 ps and skew 83.7 ps
   across the hierarchy, slice pins within 7.4 ps (`clk`) and 6.0 ps (`ring_clk`), channels, the
