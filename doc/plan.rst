@@ -445,10 +445,10 @@ two slice pins may differ by 20 ps. One set of slice budgets holds in all eight 
      - 500 um to the collector about 280 ps, FIFO entry select and setup about 70 ps and OCV make about 410 ps
    * - ``fill_in_*`` (in)
      - 385 ps
-     - 303 ps in the sending slice, 5 ps across the channel, 20 ps of pin skew and 57 ps of OCV
+     - 297 ps in the sending slice, 5 ps across the channel, 20 ps of pin skew, 57 ps of OCV and the 6 ps that the hop keeps
    * - ``fill_out_*`` (out)
      - 565 ps
-     - the receiving slice's 483 ps, the channel, skew and OCV
+     - the receiving slice's 477 ps, the channel, skew, OCV and the 6 ps kept
    * - ``fill_in_*`` and ``ring_in_*`` (minimum)
      - -85 ps
      - neighbour hold, below
