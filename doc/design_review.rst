@@ -297,7 +297,8 @@ replay rules and the register ring are also model-checked in Murphi (``make mode
      - low
      - The plan says that 32 misses the latency limits as well as the throughput target, and keeps
        it only as a fallback for size.
-     - none (the design is built and signed off at 64)
+     - none for the limits (the design is built and signed off at 64); the slice's function at 32 is
+       run in CI by ``make bench-window32``
    * - F1
      - The clock budget still rested on the first die. The H-tree's 313 ps and the slice's latest
        register of runs/slice-route-12 (331.9 ps) give 645 ps against 595 ps. The smaller die shortens

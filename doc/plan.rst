@@ -581,6 +581,11 @@ fallback for size. It misses the latency limits as well (``t+13`` at the slice f
 gained, because the index buffer and the index port deliver one 64-bit word a cycle. The RTL accepts
 64 and 32.
 
+The sign-off bench cannot set a parameter, so ``make bench-window32`` builds the slice bench on a
+copy of the RTL whose default window is 32 and runs it in CI. It leaves out the workload run and the
+cases' latency check, since those judge the latency and throughput limits that 32 misses, and keeps
+every other run and every data check.
+
 The decoder and compactor grow roughly with the number of positions they select from (the window
 and the held tail). The first synthesis (run slice-place-1 in ``runs/``) gave 58,127 slice cells
 at 64 and 41,797 at 32. We keep 64, because 32 misses the throughput target. The slice is therefore

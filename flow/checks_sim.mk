@@ -12,8 +12,10 @@ SCAN_TOP_DB ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/6_final.odb) $(SCAN_TO
 RESET_SIM_BAD_CASE := tests/cases/reset_sim_short.txt
 SCAN_SIM_BAD_CASE := tests/cases/scan_break_slice.txt
 GATE_SIM_BAD_CASE := tests/cases/gate_sim_open.txt
+WINDOW_BENCH_BAD_CASE := tests/cases/window32_lost_second_half.patch
 
-.PHONY: reset-sim reset-sim-bad scan-sim-slice scan-sim-top scan-sim-bad gate-sim gate-sim-bad
+.PHONY: reset-sim reset-sim-bad scan-sim-slice scan-sim-top scan-sim-bad gate-sim gate-sim-bad bench-window32 \
+  bench-window32-bad
 
 reset-sim:
 	@mkdir -p $(CHECKS_SIM)
@@ -77,3 +79,20 @@ gate-sim-bad:
 	    || { echo "gate_sim did not report the gate of $$level open"; exit 1; }; \
 	done
 	@echo "gate_sim failed the root gate held open at every level that the case names, as it must"
+
+bench-window32:
+	@mkdir -p $(CHECKS_SIM)
+	set -o pipefail; bash scripts/window_bench.sh $(CHECKS_SIM)/window32 | tee $(CHECKS_SIM)/window32.log
+
+# A decoder that never finishes a bitmap word's second half must fail the case replay on the words
+# it sends, with the bench built and the verdict line written.
+bench-window32-bad:
+	@mkdir -p $(CHECKS_SIM)
+	@if bash scripts/window_bench.sh $(CHECKS_SIM)/window32_bad $(WINDOW_BENCH_BAD_CASE) > $(CHECKS_SIM)/window32_bad.log 2>&1; then \
+	  echo "window_bench passed a decoder that loses the second half of a bitmap word"; exit 1; \
+	fi
+	@grep -q "^window_bench: [0-9]* of [0-9]* runs passed" $(CHECKS_SIM)/window32_bad.log \
+	  || { echo "window_bench ended without its verdict, see $(CHECKS_SIM)/window32_bad.log"; exit 1; }
+	@grep -Eq "^FAIL test=cases,untimed_cases: ERROR .*word [0-9a-f]+, (expected|case expects)" $(CHECKS_SIM)/window32_bad.log \
+	  || { echo "window_bench did not fail the case replay on a word, see $(CHECKS_SIM)/window32_bad.log"; exit 1; }
+	@echo "window_bench failed the case replay on the decoder that loses a word's second half, as it must"

@@ -30,6 +30,8 @@ step lock signoff lock
 step model_test python3 model/test_model.py
 step slice_function signoff run signoff/sgu_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/so_slice_function
 step top_function signoff run signoff/sgu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/so_top_function
+step slice_window32 make bench-window32
+step slice_window32_fails make bench-window32-bad
 step slice_place make slice-place
 step slice_floorplan_check make slice-check-floorplan
 step slice_floorplan_check_fails make slice-check-floorplan-bad

@@ -14,6 +14,10 @@ initial begin
                  "long_runs", "latency"};
   timed_case_names = '{"latency"};
 
+  // Cases with no latency check, for the slice at a decode window of 32
+  if ($test$plusargs("untimed_cases"))
+    timed_case_names = '{};
+
   // One timed case alone, for make bench-latency-bad
   if ($value$plusargs("timed_case=%s", only_case)) begin
     case_names = '{only_case};

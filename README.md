@@ -85,6 +85,12 @@ Closed:
 - The ECO with parasitics on its new nets and acceptance by sign-off's slack and electrical checks:
   on slice-route-12 it cleared hold and slew and was accepted (runs/eco-6).
 - The top bench's busy-link check, which catches the last control mutant (runs/bench-12).
+- The slice's function at `DECODE_WINDOW` 32. Sign-off's bench and mutants run only at 64, where the
+  window's own logic is switched off, so `make bench-window32` builds the slice bench on a copy of the
+  RTL set to 32 and passes 11 of 11 runs. It leaves out the workload run and the cases' latency check,
+  which judge limits that the plan says 32 misses. On a decoder that never finishes a bitmap word's
+  second half (tests/cases/window32_lost_second_half.patch) it passes only the idle run
+  (`make bench-window32-bad`, both on this file's commit).
 - Hand-off views of the finished levels, the views check and the assembled GDS check (`make
   views`, `make timing-handoff`, runs/views-2), and the picture of the assembled unit (`make
   unit-image`).
@@ -126,7 +132,8 @@ needs and does not contain. `make model` needs the Debian package `rumur`.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` from an empty build folder |
-| `make ci` | lock, model test, both levels' function checks with mutants and coverage, the slice through placement with its floorplan check and failing case, early sign-off of both levels |
+| `make ci` | lock, model test, both levels' function checks with mutants and coverage, the slice bench at a decode window of 32 with its failing case, the slice through placement with its floorplan check and failing case, early sign-off of both levels |
+| `make bench-window32`, `bench-window32-bad` | the slice bench on a copy of the RTL with `DECODE_WINDOW` at 32, and the same on a decoder that loses a bitmap word's second half, which must fail |
 | `make slice-route`, `slice-eco`, `slice-final` (and earlier stages) | the slice's flow by stage; a stage reruns when its inputs' content changes |
 | `make top-route`, `top-eco`, `top-final` (and earlier stages) | the top's flow by stage, on the slice's views (`make slice-views`) |
 | `make own-checks` | reset, gate and scan simulations and the physical checks on the final databases |
